@@ -347,6 +347,17 @@ puts "core trunk: [llength $trunk_nets] nets"
 # SCAN CHAIN ORDER
 source flow/scan_reorder.tcl
 
+# TEST NETS
+# The functional constraints hold scan_clk, scan_en, test_mode and scan_in by
+# case analysis, so placement's repair leaves their nets unbuffered. The scan
+# clock then reached the core root mux up to 85 ps after the cfg root mux at
+# the fast corner, hold repair padded the shift paths between the trees for
+# that, and the routing stage's repair, which frees these pins, removed the
+# skew again. They are repaired here, ahead of the tree stage's hold repair.
+unset_case_analysis [get_ports {test_mode scan_en scan_in* scan_clk}]
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+
 # TIMING AFTER THE TREE
 # The port budgets count from the mean clock arrival at the registers, so the
 # constraints are read again now that the tree exists.

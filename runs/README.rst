@@ -31,4 +31,5 @@ layout-checks-1  FIFO ack reset      sign-off (PASS) +30.9 0      +5.8  0       
 repeat-1         FIFO ack reset      GDS, twice      \-    \-     \-    \-       0   6,510      85cc3fc
 signoff-3        FIFO ack reset      sign-off (PASS) +30.9 0      +5.8  0        0   6,510      85cc3fc
 release-1.0      FIFO ack reset      release         +30.9 0      +5.8  0        0   6,510      85cc3fc
+hold-tree-1      test nets repaired  sign-off slack  +26.0 0      +7.7  0        0   6,438      a6e6f14
 ================ =================== =============== ===== ====== ===== ======== === ========== =======
