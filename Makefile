@@ -23,7 +23,7 @@ endef
 
 FLOW_COMMON = flow/settings.tcl flow/checks.tcl flow/load.tcl flow/lefs.tcl flow/timing.tcl constraints/func.sdc constraints/common.sdc
 FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/units.tcl flow/macros.tcl flow/pins.tcl flow/regions.tcl flow/power.tcl
-SCAN_SCRIPTS = $(wildcard flow/scan_swap.tcl flow/scan_stitch.tcl)
+SCAN_SCRIPTS = $(wildcard flow/scan_swap.tcl flow/scan_stitch.tcl flow/scan_chains.tcl)
 
 .PHONY: all synth floorplan global place cts route eco eco-case eco-case-bad final gds shift-timing report picture ci check check-floorplan check-floorplan-bad early clean-pnr FORCE
 all: place
@@ -66,7 +66,7 @@ place: $(PNR_DIR)/4_place.odb
 
 # CLOCK TREE
 LATE_COMMON = $(FLOW_COMMON) flow/corners.tcl flow/tree_checks.tcl scripts/timing_report.tcl $(wildcard tools/hold_repair.tcl)
-$(PNR_DIR)/cts.sum: $(PNR_DIR)/4_place.odb $(LATE_COMMON) flow/cts.tcl flow/scan_reorder.tcl scripts/clock_report.tcl $(wildcard tools/clock_tree.tcl) FORCE
+$(PNR_DIR)/cts.sum: $(PNR_DIR)/4_place.odb $(LATE_COMMON) flow/cts.tcl flow/scan_reorder.tcl flow/scan_chains.tcl scripts/clock_report.tcl $(wildcard tools/clock_tree.tcl) FORCE
 	$(checksums)
 
 $(PNR_DIR)/5_cts.odb: $(PNR_DIR)/cts.sum

@@ -1,65 +1,8 @@
-set db [ord::get_db]
-set block [ord::get_db_block]
-set chain_count 32
+set scan_step "scan reorder"
+source flow/scan_chains.tcl
 
 if {![info exists root_nets]} {
   error "scan reorder: the clock roots are not known, source this after the trees are built"
-}
-
-# CELL CLASSES
-proc cell_kind {inst} {
-  set name [[$inst getMaster] getName]
-  if {[regexp {^SDFH} $name]} { return scan_rise }
-  if {[regexp {^SDFL} $name]} { return scan_fall }
-  if {[regexp {^D[HL]Lx} $name]} { return lockup }
-  if {[regexp {^DFFASRHQN} $name]} { return kept_flop }
-  if {[regexp {^(BUF|HB)} $name]} { return buffer }
-  if {[regexp {^(INV|CKINV)} $name]} { return inverter }
-  if {[regexp {^ICG} $name]} { return clock_gate }
-  return other
-}
-
-proc vt_of {inst} {
-  regexp {_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> vt
-  return $vt
-}
-
-proc output_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} { return [$iterm getNet] }
-  }
-  return NULL
-}
-
-# Net above buffers and inverters
-proc data_source {net} {
-  while {$net ne "NULL"} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} { break }
-    set inst [$driver getInst]
-    if {[cell_kind $inst] ni {buffer inverter}} { break }
-    set net [[$inst findITerm A] getNet]
-  }
-  return $net
-}
-
-# Flop inputs below buffers and inverters
-proc data_loads {net} {
-  set loads {}
-  set pending [list $net]
-  while {[llength $pending] > 0} {
-    set pending [lassign $pending current]
-    foreach iterm [$current getITerms] {
-      if {[$iterm isOutputSignal]} { continue }
-      set inst [$iterm getInst]
-      if {[cell_kind $inst] in {buffer inverter}} {
-        lappend pending [output_net $inst]
-      } else {
-        lappend loads [list $inst [[$iterm getMTerm] getName]]
-      }
-    }
-  }
-  return $loads
 }
 
 # CLOCK TREES
@@ -69,17 +12,7 @@ proc data_loads {net} {
 set root_port {}
 dict for {port net} $root_nets { dict set root_port [$net getName] $port }
 
-set scan_flops {}
-set kept_flops {}
-foreach inst [$block getInsts] {
-  switch [cell_kind $inst] {
-    scan_rise - scan_fall { lappend scan_flops $inst }
-    kept_flop { lappend kept_flops $inst }
-  }
-}
-if {[llength $scan_flops] < $chain_count} {
-  error "scan reorder: only [llength $scan_flops] scan flops"
-}
+lassign [scan_flop_lists] scan_flops kept_flops
 
 set children {}
 set sinks {}
@@ -139,44 +72,8 @@ proc subtree_flops {net} {
 }
 
 # SYNCHRONIZERS
-# A first stage is named so in cdu_sync, or takes a flop of an unrelated
-# clock on D, and feeds exactly one flop. Its second stage must follow it in
-# the chain, so that the first stage never drives scan_out and feeds nothing
-# else.
-proc clock_class {inst} {
-  set tree [dict get $::tree_of $inst]
-  if {$tree eq "cfg_clk"} { return core_clk }
-  return $tree
-}
-proc crosses_clocks {inst} {
-  if {[string match *first_stage* [$inst getName]]} { return 1 }
-  set source_net [data_source [[$inst findITerm D] getNet]]
-  if {$source_net eq "NULL"} { return 0 }
-  set driver [$source_net getFirstOutput]
-  if {$driver eq "NULL"} { return 0 }
-  set source [$driver getInst]
-  if {![dict exists $::tree_of $source]} { return 0 }
-  return [expr {[clock_class $source] ne [clock_class $inst]}]
-}
-
-set next_stage {}
-set later_stage {}
-foreach inst $scan_flops {
-  if {![crosses_clocks $inst]} { continue }
-  set loads {}
-  foreach load [data_loads [[$inst findITerm QN] getNet]] {
-    lassign $load target pin
-    if {$pin ne "SI"} { lappend loads $load }
-  }
-  lassign [lindex $loads 0] target pin
-  if {[llength $loads] == 1 && $pin eq "D" && [dict exists $tree_of $target]
-      && [dict get $tree_of $target] eq [dict get $tree_of $inst] && ![dict exists $later_stage $target]} {
-    dict set next_stage $inst $target
-    dict set later_stage $target 1
-  } else {
-    puts "scan reorder: warning: synchronizer [$inst getName] has [llength $loads] loads"
-  }
-}
+# Both stages of a synchronizer must sit on one tree
+pair_synchronizers $scan_flops $tree_of
 
 # ORDER BY TREE
 # Each tree is walked depth first from its root, so that neighbours in a
@@ -273,91 +170,58 @@ if {[llength $order] != [llength $scan_flops]} {
 }
 
 # CUT INTO CHAINS
-# Lengths differ by one at most. No chain may start or end on a falling edge,
-# because scan_in arrives up to half a period after the rising edge and
-# scan_out is due half a period before it, and no chain may end on a first
-# stage. A cut picks the longer or shorter length to avoid both. Failing
-# that, a falling run moves past the cut, or a free rising flop moves behind
-# the synchronizer.
+# No chain may start or end on a falling edge, because scan_in arrives up to
+# half a period after the rising edge and scan_out is due half a period
+# before it, and no chain may end on a first stage. A cut picks the longer or
+# shorter length to avoid both. Failing that, a falling run moves past the
+# cut, or a free rising flop moves behind the synchronizer.
 proc boundary_flop_ok {inst at_end} {
   if {[dict get $::edge_of $inst] eq "fall"} { return 0 }
   if {$at_end && [dict exists $::next_stage $inst]} { return 0 }
   return 1
 }
 
+proc legal_cut {order cut} {
+  set last [lindex $order [expr {$cut - 1}]]
+  set next [lindex $order $cut]
+  return [expr {[boundary_flop_ok $last 1] && ($next eq "" || [boundary_flop_ok $next 0])}]
+}
+
+proc mend_cut {order start cut chain} {
+  set last [lindex $order [expr {$cut - 1}]]
+  set next [lindex $order $cut]
+  if {[dict get $::edge_of $last] eq "fall" || [dict get $::edge_of $next] eq "fall"} {
+    # The run that touches the cut moves behind the first flop of the next chain
+    set first [expr {[dict get $::edge_of $last] eq "fall" ? $cut - 1 : $cut}]
+    while {$first > 0 && [dict get $::edge_of [lindex $order [expr {$first - 1}]]] eq "fall"} { incr first -1 }
+    set end $first
+    while {$end < [llength $order] && [dict get $::edge_of [lindex $order $end]] eq "fall"} { incr end }
+    set run [lrange $order $first [expr {$end - 1}]]
+    set order [lreplace $order $first [expr {$end - 1}]]
+    set at [expr {$cut + 1}]
+    while {[dict exists $::next_stage [lindex $order [expr {$at - 1}]]]} { incr at }
+    set order [linsert $order $at {*}$run]
+  } else {
+    # The first flop of the chain stays in place
+    set order [move_behind_synchronizer $order [expr {$start + 1}] $cut $chain]
+  }
+  if {![boundary_flop_ok [lindex $order $start] 0] || ![legal_cut $order $cut]} {
+    error "scan reorder: no legal cut after chain $chain"
+  }
+  return $order
+}
+
 if {![boundary_flop_ok [lindex $order 0] 0]} {
   error "scan reorder: the first chain starts on a falling edge"
 }
-set chain_length [expr {[llength $order] / $chain_count}]
-set extra [expr {[llength $order] % $chain_count}]
-set chains {}
-set start 0
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set remaining [expr {$chain_count - $chain}]
-  set lengths {}
-  if {$extra > 0} { lappend lengths [expr {$chain_length + 1}] }
-  if {$extra < $remaining} { lappend lengths $chain_length }
-  if {$chain == $chain_count - 1} { set lengths [list [expr {[llength $order] - $start}]] }
-
-  set length ""
-  foreach candidate $lengths {
-    set last [lindex $order [expr {$start + $candidate - 1}]]
-    set next [lindex $order [expr {$start + $candidate}]]
-    if {[boundary_flop_ok $last 1] && ($next eq "" || [boundary_flop_ok $next 0])} {
-      set length $candidate
-      break
-    }
-  }
-  if {$length eq ""} {
-    set length [lindex $lengths 0]
-    set cut [expr {$start + $length}]
-    set last [lindex $order [expr {$cut - 1}]]
-    set next [lindex $order $cut]
-    if {[dict get $edge_of $last] eq "fall" || [dict get $edge_of $next] eq "fall"} {
-      # The run that touches the cut moves behind the first flop of the next chain
-      set first [expr {[dict get $edge_of $last] eq "fall" ? $cut - 1 : $cut}]
-      while {$first > 0 && [dict get $edge_of [lindex $order [expr {$first - 1}]]] eq "fall"} { incr first -1 }
-      set end $first
-      while {$end < [llength $order] && [dict get $edge_of [lindex $order $end]] eq "fall"} { incr end }
-      set run [lrange $order $first [expr {$end - 1}]]
-      set order [lreplace $order $first [expr {$end - 1}]]
-      set at [expr {$cut + 1}]
-      while {[dict exists $next_stage [lindex $order [expr {$at - 1}]]]} { incr at }
-      set order [linsert $order $at {*}$run]
-    } else {
-      # A free rising flop from earlier in the chain moves behind the synchronizer
-      set free [expr {$cut - 2}]
-      while {$free > $start} {
-        set inst [lindex $order $free]
-        if {![dict exists $next_stage $inst] && ![dict exists $later_stage $inst]
-            && [dict get $edge_of $inst] eq "rise"} { break }
-        incr free -1
-      }
-      if {$free <= $start} { error "scan reorder: chain $chain can only end on a synchronizer" }
-      set moved [lindex $order $free]
-      set order [lreplace $order $free $free]
-      set order [linsert $order $cut $moved]
-    }
-    set last [lindex $order [expr {$start + $length - 1}]]
-    set next [lindex $order [expr {$start + $length}]]
-    if {![boundary_flop_ok [lindex $order $start] 0] || ![boundary_flop_ok $last 1]
-        || ($next ne "" && ![boundary_flop_ok $next 0])} {
-      error "scan reorder: no legal cut after chain $chain"
-    }
-  }
-  if {$length > $chain_length} { incr extra -1 }
-  lappend chains [lrange $order $start [expr {$start + $length - 1}]]
-  incr start $length
-}
+set chains [cut_chains $order]
 
 # LOCKUP LATCHES
 # A hop needs a latch where the chain passes to another tree on the same
 # edge, or where the capturing flop's clock comes more than lockup_skew ps
 # after the launching one within a tree. The latch sits on the launching
-# flop's leaf and is transparent in the half cycle after the launch, DLLx1
-# behind a rising flop and DHLx1 behind a falling one, so the bit waits for
-# it and the latch never borrows. Where the edges differ, the half cycle
-# between them already keeps the bit, and a latch would only borrow.
+# flop's leaf. Where the edges differ, the half cycle between them already
+# keeps the bit, and a latch would only borrow.
 set lockup_skew 10.0                     ;# ps, at the fast corner
 set leaf_fanout_limit 40
 
@@ -381,22 +245,11 @@ proc needs_lockup {from to} {
   return [expr {[dict get $::arrival_of $to] - [dict get $::arrival_of $from] > $::lockup_skew}]
 }
 
-# The clock stage gives the TX dividers, and any flop whose output net it
-# holds, a buffer of their own for the scan load, so that the launch stays
-# matched. That buffer stays the flop's scan output.
-proc scan_output {inst} {
-  set net [[$inst findITerm QN] getNet]
-  foreach iterm [$net getITerms] {
-    set load [$iterm getInst]
-    if {![$iterm isInputSignal] || [cell_kind $load] ne "buffer"} { continue }
-    if {[$net isDoNotTouch] || [string match *_divider_scan [$load getName]]} {
-      return [output_net $load]
-    }
-  }
-  if {[$net isDoNotTouch]} {
-    error "scan reorder: the output of [$inst getName] is held and has no buffer for its scan load"
-  }
-  return $net
+proc lockup_clock {inst} {
+  return [latch_clock [dict get $::leaf_of $inst]]
+}
+proc flop_note {inst} {
+  return " [[dict get $::leaf_of $inst] getName]"
 }
 
 # UNSTITCH
@@ -432,53 +285,12 @@ foreach inst [$block getInsts] {
 }
 
 # STITCH
-proc place_near {inst reference} {
-  lassign [$reference getLocation] x y
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-}
-
 set lockup_count 0
 set report {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set flops [lindex $chains $chain]
-
-  # scan_in enters through its port buffer
-  set scan_in [$block findBTerm "scan_in\[$chain\]"]
-  if {$scan_in eq "NULL"} { error "scan reorder: no port scan_in\[$chain\]" }
-  set input_net [$scan_in getNet]
-  set loads [lmap iterm [$input_net getITerms] { $iterm getInst }]
-  if {[llength $loads] == 1 && [cell_kind [lindex $loads 0]] eq "buffer"} {
-    set input_net [output_net [lindex $loads 0]]
-  }
-
-  set lines {}
-  set lockups 0
-  set previous ""
-  foreach inst $flops {
-    set chain_net $input_net
-    if {$previous ne ""} {
-      set chain_net [scan_output $previous]
-      if {[needs_lockup $previous $inst]} {
-        set latch_type [expr {[dict get $edge_of $previous] eq "rise" ? "DLLx1" : "DHLx1"}]
-        set latch [odb::dbInst_create $block \
-          [$db findMaster ${latch_type}_ASAP7_75t_[vt_of $previous]] scan_lockup_$lockup_count]
-        set latch_net [odb::dbNet_create $block scan_lockup_net_$lockup_count]
-        [$latch findITerm CLK] connect [latch_clock [dict get $leaf_of $previous]]
-        [$latch findITerm D] connect $chain_net
-        [$latch findITerm Q] connect $latch_net
-        place_near $latch $previous
-        lappend lines "  lockup [$latch getName] $latch_type"
-        set chain_net $latch_net
-        incr lockup_count
-        incr lockups
-      }
-    }
-    [$inst findITerm SI] connect $chain_net
-    lappend lines "  flop [string map {\\ {}} [$inst getName]] [dict get $tree_of $inst]:[dict get $edge_of $inst]\
-      [[dict get $leaf_of $inst] getName]"
-    set previous $inst
-  }
+  lappend report {*}[link_chain $chain $flops]
+  set previous [lindex $flops end]
 
   # scan_out keeps its gate, which moves to the new last flop
   set gate [$block findInst scan_out_gate_$chain]
@@ -489,15 +301,6 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   $gate_input disconnect
   $gate_input connect [scan_output $previous]
   place_near $gate $previous
-
-  set groups_used {}
-  foreach inst $flops {
-    set group [dict get $tree_of $inst]:[dict get $edge_of $inst]
-    if {[lindex $groups_used end] ne $group} { lappend groups_used $group }
-  }
-  set length [llength $flops]
-  lappend report "chain $chain length $length invert [expr {$length % 2}] lockups $lockups groups [join $groups_used ,]"
-  lappend report {*}$lines
 }
 
 # DEAD LOGIC
@@ -535,19 +338,4 @@ puts "scan reorder: [llength $scan_flops] flops in $chain_count chains of\
   [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths],\
   $lockup_count lockup latches (were $old_lockups), $leaf_changes of $hops hops change leaf,\
   [dict size $removed] buffers removed"
-foreach line $report {
-  if {[string match chain* $line]} { puts "  $line" }
-}
-
-if {[info exists ::env(SCAN_CHAIN_REPORT)]} {
-  set chain_report $::env(SCAN_CHAIN_REPORT)
-} else {
-  set chain_report $build_dir/scan_chains.rpt
-}
-set channel [open $chain_report w]
-puts $channel "kept [llength $kept_flops]"
-foreach inst $kept_flops {
-  puts $channel "  kept [string map {\\ {}} [$inst getName]] [dict get $tree_of $inst]:[dict get $edge_of $inst]"
-}
-puts $channel [join $report "\n"]
-close $channel
+write_chain_report $kept_flops $report

@@ -1,66 +1,7 @@
-set db [ord::get_db]
-set block [ord::get_db_block]
-set chain_count 32
+set scan_step "scan stitch"
+source flow/scan_chains.tcl
 
-# CELL CLASSES
-proc cell_kind {inst} {
-  set name [[$inst getMaster] getName]
-  if {[regexp {^SDFH} $name]} { return scan_rise }
-  if {[regexp {^SDFL} $name]} { return scan_fall }
-  if {[regexp {^DFFASRHQN} $name]} { return kept_flop }
-  if {[regexp {^(BUF|HB)} $name]} { return buffer }
-  if {[regexp {^(INV|CKINV)} $name]} { return inverter }
-  if {[regexp {^ICG} $name]} { return clock_gate }
-  return other
-}
-
-proc vt_of {inst} {
-  regexp {_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> vt
-  return $vt
-}
-
-# Net above buffers and inverters (and clock gates, for a clock), with the
-# number of inversions on the way.
-proc trace_back {net through_gates} {
-  set inversions 0
-  while {$net ne "NULL"} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} { break }
-    set inst [$driver getInst]
-    switch [cell_kind $inst] {
-      buffer { set input A }
-      inverter { set input A; incr inversions }
-      clock_gate {
-        if {!$through_gates} { break }
-        set input CLK
-      }
-      default { break }
-    }
-    set net [[$inst findITerm $input] getNet]
-  }
-  return [list $net $inversions]
-}
-
-# Flop inputs below buffers and inverters
-proc data_loads {net} {
-  set loads {}
-  set pending [list $net]
-  while {[llength $pending] > 0} {
-    set pending [lassign $pending current]
-    foreach iterm [$current getITerms] {
-      if {[$iterm isOutputSignal]} { continue }
-      set inst [$iterm getInst]
-      set kind [cell_kind $inst]
-      if {$kind eq "buffer" || $kind eq "inverter"} {
-        lappend pending [[$inst findITerm Y] getNet]
-      } else {
-        lappend loads [list $inst [[$iterm getMTerm] getName]]
-      }
-    }
-  }
-  return $loads
-}
-
+# CLOCK ROOTS
 # Whether a cell inverts from one pin to another: 1, 0, or empty where the
 # arc is not unate
 proc arc_inversion {inst from_pin to_pin} {
@@ -114,32 +55,24 @@ proc root_label {net} {
 
 # CLOCK GROUPS
 # A group is one clock tree and one active edge at its root
-set scan_flops {}
-set kept_flops {}
-foreach inst [$block getInsts] {
-  switch [cell_kind $inst] {
-    scan_rise - scan_fall { lappend scan_flops $inst }
-    kept_flop { lappend kept_flops $inst }
-  }
-}
-if {[llength $scan_flops] < $chain_count} {
-  error "scan stitch: only [llength $scan_flops] scan flops"
-}
+lassign [scan_flop_lists] scan_flops kept_flops
 
 set root_labels {}
 set group_of {}
-set clock_of {}
+set tree_of {}
+set edge_of {}
 foreach inst [concat $scan_flops $kept_flops] {
-  set clock_net [[$inst findITerm CLK] getNet]
-  lassign [trace_back $clock_net 1] root inversions
+  lassign [trace_back [[$inst findITerm CLK] getNet] 1] root inversions
   if {![dict exists $root_labels $root]} {
     dict set root_labels $root [root_label $root]
   }
   lassign [dict get $root_labels $root] label root_inversions
   set falling [expr {([cell_kind $inst] eq "scan_fall") ^ (($inversions + $root_inversions) % 2)}]
   set edge [expr {$falling ? "fall" : "rise"}]
-  dict set group_of $inst "$label $edge"
-  dict set clock_of $inst $clock_net
+  set group "$label $edge"
+  dict set group_of $inst $group
+  dict set tree_of $inst [lindex $group 0]
+  dict set edge_of $inst [lindex $group 1]
 }
 
 set ::tree_order {rx0_clk rx1_clk cfg_clk core_clk}
@@ -161,48 +94,8 @@ set groups [lsort -command {apply {{a b} {
 }}} [dict keys $members]]
 
 # SYNCHRONIZERS
-# A first stage takes a flop of an unrelated clock on D, or is named as one
-# in cdu_sync, and feeds exactly one flop. Its second stage follows it in the
-# chain, so that the first stage never drives scan_out and feeds nothing else.
-proc clock_class {group} {
-  set label [lindex $group 0]
-  if {$label eq "cfg_clk"} { return core_clk }
-  return $label
-}
-
-set next_stage {}
-set later_stage {}
-set synchronizer_count 0
-proc crosses_clocks {inst group_of} {
-  if {[string match *first_stage* [$inst getName]]} { return 1 }
-  lassign [trace_back [[$inst findITerm D] getNet] 0] source_net
-  if {$source_net eq "NULL"} { return 0 }
-  set driver [$source_net getFirstOutput]
-  if {$driver eq "NULL"} { return 0 }
-  set source [$driver getInst]
-  if {![dict exists $group_of $source]} { return 0 }
-  return [expr {[clock_class [dict get $group_of $source]] ne [clock_class [dict get $group_of $inst]]}]
-}
-
-foreach inst $scan_flops {
-  if {![crosses_clocks $inst $group_of]} { continue }
-  set group [dict get $group_of $inst]
-
-  set loads {}
-  foreach load [data_loads [[$inst findITerm QN] getNet]] {
-    lassign $load target pin
-    if {$target ne $inst || $pin ne "SI"} { lappend loads $load }
-  }
-  lassign [lindex $loads 0] target pin
-  if {[llength $loads] == 1 && $pin eq "D" && [dict exists $group_of $target]
-      && [dict get $group_of $target] eq $group && ![dict exists $later_stage $target]} {
-    dict set next_stage $inst $target
-    dict set later_stage $target 1
-    incr synchronizer_count
-  } else {
-    puts "scan stitch: warning: synchronizer [$inst getName] has [llength $loads] loads"
-  }
-}
+# Both stages of a synchronizer must fall in one group
+pair_synchronizers $scan_flops $group_of
 
 # ORDER BY LOCATION
 # Each group is walked in serpentine bands, about one chain's worth of
@@ -267,50 +160,14 @@ foreach group $groups {
 }
 
 # CUT INTO CHAINS
-# Lengths differ by one at most. Where a cut would leave a first stage at
-# the end of a chain, the longer or shorter length is taken, or else a free
-# rising flop from earlier in the order moves behind the synchronizer.
-proc cut_chains {order chain_count next_stage later_stage group_of} {
-  set chain_length [expr {[llength $order] / $chain_count}]
-  set extra [expr {[llength $order] % $chain_count}]
-  set chains {}
-  set start 0
-  for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set remaining [expr {$chain_count - $chain}]
-    set lengths {}
-    if {$extra > 0} { lappend lengths [expr {$chain_length + 1}] }
-    if {$extra < $remaining} { lappend lengths $chain_length }
-
-    set length ""
-    foreach candidate $lengths {
-      set last [lindex $order [expr {$start + $candidate - 1}]]
-      if {![dict exists $next_stage $last]} {
-        set length $candidate
-        break
-      }
-    }
-    if {$length eq ""} {
-      set length [lindex $lengths 0]
-      set end [expr {$start + $length - 1}]
-      set free [expr {$end - 1}]
-      while {$free >= $start} {
-        set inst [lindex $order $free]
-        if {![dict exists $next_stage $inst] && ![dict exists $later_stage $inst]
-            && [lindex [dict get $group_of $inst] 1] eq "rise"} { break }
-        incr free -1
-      }
-      if {$free < $start} {
-        error "scan stitch: chain $chain can only end on a synchronizer"
-      }
-      set moved [lindex $order $free]
-      set order [lreplace $order $free $free]
-      set order [linsert $order [expr {$end + 1}] $moved]
-    }
-    if {$length > $chain_length} { incr extra -1 }
-    lappend chains [lrange $order $start [expr {$start + $length - 1}]]
-    incr start $length
-  }
-  return $chains
+# Where a cut would leave a first stage at the end of a chain, the longer or
+# shorter length is taken, or else a free rising flop moves behind the
+# synchronizer. Falling runs are kept off the ends by the loop below.
+proc legal_cut {order cut} {
+  return [expr {![dict exists $::next_stage [lindex $order [expr {$cut - 1}]]]}]
+}
+proc mend_cut {order start cut chain} {
+  return [move_behind_synchronizer $order $start $cut $chain]
 }
 
 # A run that a cut would leave at the start or end of a chain moves on
@@ -326,14 +183,14 @@ for {set attempt 0} {1} {incr attempt} {
     dict set run_starts [lindex $flops 0] $position
     incr inserted [llength $flops]
   }
-  set chains [cut_chains $order $chain_count $next_stage $later_stage $group_of]
+  set chains [cut_chains $order]
 
   set misplaced {}
   set start 0
   foreach chain $chains {
     set end [expr {$start + [llength $chain]}]
     foreach {inst boundary} [list [lindex $chain 0] $start [lindex $chain end] $end] {
-      if {[lindex [dict get $group_of $inst] 1] eq "fall"} {
+      if {[dict get $edge_of $inst] eq "fall"} {
         set misplaced [list $inst $boundary]
       }
     }
@@ -358,20 +215,23 @@ for {set attempt 0} {1} {incr attempt} {
 
 # LOCKUP LATCHES AND CONNECTIONS
 # Where a chain passes to another tree on the same edge, a latch on the
-# launching flop's clock holds the bit for half a cycle. It opens in the half
-# cycle after the launch, DLLx1 behind a rising flop and DHLx1 behind a
-# falling one, so the bit waits for it and it never borrows. Where the edges
+# launching flop's clock holds the bit for half a cycle. Where the edges
 # differ, the half cycle between them already holds the bit, and a latch that
 # opened on the launching edge would only borrow.
+proc needs_lockup {from to} {
+  return [expr {[dict get $::tree_of $from] ne [dict get $::tree_of $to]
+    && [dict get $::edge_of $from] eq [dict get $::edge_of $to]}]
+}
+proc lockup_clock {inst} {
+  return [[$inst findITerm CLK] getNet]
+}
+proc flop_note {inst} {
+  return ""
+}
+
 set test_mode_net [$block findNet test_mode]
 if {$test_mode_net eq "NULL"} {
   error "scan stitch: no test_mode net"
-}
-
-proc place_near {inst reference} {
-  lassign [$reference getLocation] x y
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
 }
 
 set lockup_count 0
@@ -379,46 +239,8 @@ set dead_candidates {}
 set report {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set flops [lindex $chains $chain]
-  set lockups 0
-
-  set scan_in [$block findBTerm "scan_in\[$chain\]"]
-  if {$scan_in eq "NULL"} {
-    error "scan stitch: no port scan_in\[$chain\]"
-  }
-  set input_net [$scan_in getNet]
-  if {$input_net eq "NULL"} {
-    set input_net [odb::dbNet_create $block "scan_in\[$chain\]"]
-    $scan_in connect $input_net
-  }
-
-  set lines {}
-  set previous ""
-  foreach inst $flops {
-    set chain_net $input_net
-    if {$previous ne ""} {
-      set chain_net [[$previous findITerm QN] getNet]
-      set from [dict get $group_of $previous]
-      set to [dict get $group_of $inst]
-      if {[lindex $from 0] ne [lindex $to 0] && [lindex $from 1] eq [lindex $to 1]} {
-        set latch_type [expr {[cell_kind $previous] eq "scan_rise" ? "DLLx1" : "DHLx1"}]
-        set latch [odb::dbInst_create $block \
-          [$db findMaster ${latch_type}_ASAP7_75t_[vt_of $previous]] scan_lockup_$lockup_count]
-        set latch_net [odb::dbNet_create $block scan_lockup_net_$lockup_count]
-        [$latch findITerm CLK] connect [dict get $clock_of $previous]
-        [$latch findITerm D] connect $chain_net
-        [$latch findITerm Q] connect $latch_net
-        place_near $latch $previous
-        lappend lines "  lockup [$latch getName] $latch_type"
-        set chain_net $latch_net
-        incr lockup_count
-        incr lockups
-      }
-    }
-    [$inst findITerm SI] disconnect
-    [$inst findITerm SI] connect $chain_net
-    lappend lines "  flop [string map {\\ {}} [$inst getName]] [join [dict get $group_of $inst] :]"
-    set previous $inst
-  }
+  lappend report {*}[link_chain $chain $flops]
+  set previous [lindex $flops end]
 
   # scan_out is the last flop gated by test_mode
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
@@ -440,19 +262,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   set gate [odb::dbInst_create $block \
     [$db findMaster AND2x2_ASAP7_75t_[vt_of $previous]] scan_out_gate_$chain]
-  [$gate findITerm A] connect [[$previous findITerm QN] getNet]
+  [$gate findITerm A] connect [scan_output $previous]
   [$gate findITerm B] connect $test_mode_net
   [$gate findITerm Y] connect $output_net
   place_near $gate $previous
-
-  set length [llength $flops]
-  set groups_used {}
-  foreach inst $flops {
-    set group [join [dict get $group_of $inst] :]
-    if {[lindex $groups_used end] ne $group} { lappend groups_used $group }
-  }
-  lappend report "chain $chain length $length invert [expr {$length % 2}] lockups $lockups groups [join $groups_used ,]"
-  lappend report {*}$lines
 }
 
 # SCAN ENABLE TREE
@@ -547,28 +360,9 @@ set lengths [lmap chain $chains {llength $chain}]
 puts "scan stitch: [llength $scan_flops] flops in $chain_count chains of\
   [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths],\
   $lockup_count lockup latches"
-puts "scan stitch: $synchronizer_count synchronizer first stages, each followed by its second"
+puts "scan stitch: [dict size $next_stage] synchronizer first stages, each followed by its second"
 puts "scan stitch: scan_en tree of $buffer_count buffers in $level levels"
 foreach group $groups {
   puts "  group [join $group :]: [llength [dict get $members $group]] flops"
 }
-foreach line $report {
-  if {[string match chain* $line]} { puts "  $line" }
-}
-
-# The shift simulation reads the chain report, which goes beside the
-# stage's database unless the caller names it
-if {[info exists ::env(SCAN_CHAIN_REPORT)]} {
-  set chain_report $::env(SCAN_CHAIN_REPORT)
-} elseif {[info exists ::build_dir]} {
-  set chain_report $::build_dir/scan_chains.rpt
-} else {
-  set chain_report scan_chains.rpt
-}
-set channel [open $chain_report w]
-puts $channel "kept [llength $kept_flops]"
-foreach inst $kept_flops {
-  puts $channel "  kept [string map {\\ {}} [$inst getName]] [join [dict get $group_of $inst] :]"
-}
-puts $channel [join $report "\n"]
-close $channel
+write_chain_report $kept_flops $report
