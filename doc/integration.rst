@@ -224,7 +224,9 @@ check refusing a damaged copy. No view is committed.
 View               File                  Contents and how it is built
 ================== ===================== ================================================================
 Layout             cdu.gds               The streamed layout of the final DEF (build/pnr/final.gds), as
-                                         sign-off reads it. The register files are empty cells.
+                                         sign-off reads it: top cell cdu, every cell's layout from the
+                                         kit, pins as shapes and labels on their layer. The register
+                                         files are empty cells at their places.
 Abstract           cdu.lef               Size, every pin on its layer and edge, VDD and VSS on M9. M1 to
                                          M7 are obstructed over the whole block except a notch at each
                                          pin, and M8 where the block's straps run (flow/views.tcl).
@@ -232,6 +234,8 @@ Timing models      cdu_SS.lib,           The block as one cell in func mode, eac
                    cdu_FF.lib            session of its own from the routed database and its extracted
                                          parasitics, with the constraints less their driving cell
                                          (flow/views_model.tcl).
+Shift models       cdu_shift_SS.lib,     The same cell in shift mode, written the same way from the
+                   cdu_shift_FF.lib      shift constraints. scan_clk is the only clock.
 Netlist            cdu.v                 The netlist of the final database without taps and fill, the
                                          one the layout and LVS hold (flow/views.tcl).
 Parasitics         cdu_SS.spef,          The extraction of the final DEF with the sign-off settings (the
@@ -244,17 +248,37 @@ Constraints        cdu_func.sdc,         Each mode's constraints as read on the 
 
 The checks are these:
 
-* The abstract and each timing model are linked as a macro in an empty top
-  whose ports carry the block's own port constraints. The check compares the
-  size with the die, the pins of both views, the layers and obstructions,
-  the clock of every link and AXI-Lite pin, and times paths through RX, TX
-  and AXI-Lite pins at each corner (scripts/views_check_macro.tcl).
+* The layout is read with KLayout and compared with the abstract and the
+  final DEF (scripts/views_gds.py). It must have one top cell, cdu, whose
+  bounding box is the die within the 1 nm manufacturing grid. Every master
+  that the DEF places must be a cell with layout and a boundary of its LEF
+  size. The register files are the only empty cells. Every component of the
+  DEF, taps and fill included, must be an instance of the top of the same
+  name and master at its DEF place and orientation, with no other instance
+  but the vias of the routing. Every pin of the abstract must carry a label
+  of its name on its layer inside its shape, and a pin shape that covers it.
+* The abstract and each timing model of both modes are linked as a macro in
+  an empty top whose ports carry the block's own port constraints. The check
+  compares the size with the die, the pins of both views, the layers and
+  obstructions, and the clock of every pin. In func mode it times paths
+  through RX, TX and AXI-Lite pins at each corner. In shift mode every arc
+  must start at scan_clk, scan_in and scan_out must take its rising edge,
+  and paths through the first and last chain's ends are timed
+  (scripts/views_check_macro.tcl).
 * The netlist is proved equal to the RTL by the same job as the placed
   netlist in continuous integration (``make global-equiv``).
 * The parasitics are read with the netlist and each mode's constraints, one
   corner a session, and the worst setup and hold slack must come within 5 ps
   of sign-off's figures in runs/signoff.csv
   (scripts/views_check_parasitics.tcl).
+
+In shift mode the block counts the tester's delays from the mean arrival of
+scan_clk at its registers, which is 414.1 ps from the pin at SS and 240.3 ps
+at FF. The shift models relate scan_in to the scan_clk pin, so their hold
+time at a scan_in pin includes the tree. By the models, a scan input must
+stay valid for up to 262.6 ps at SS (149.2 ps at FF) after the scan_clk edge
+at the block's pin (runs/views-2.rst). A tester that changes the inputs 5 ns
+after the edge meets this by a wide margin.
 
 For flat timing at the chip, read cdu.v, link the chip, and read each
 corner's SPEF with ``-path`` set to the block's instance. The exceptions of
@@ -273,9 +297,13 @@ Known limits
   cells for them, and the chip must merge their real layouts.
 * The sign-off DRC deck ran on 48 of the die's 240 windows, as the sign-off
   command draws them.
-* The timing models cover func mode only. They leave out path exceptions
-  given with -through or -to, which can make them tighter than the block.
-  Their area is the block's cell area, and the die size is the abstract's.
+* The timing models leave out path exceptions given with -through or -to,
+  which can make them tighter than the block. In the shift models this gives
+  the RX lanes and 52 AXI-Lite inputs setup and hold arcs against scan_clk,
+  although the block cuts the paths into its scan flops' D pins in that
+  mode. Only the ends of the chains and the outputs are timed as the block
+  times them. The models' area is the block's cell area, and the die size is
+  the abstract's.
 * signoff/pending is empty at release 1.0. What the block still leaves open
   (tx0's setup margin of 11.6 ps against the 10 ps floor, five surviving
   mutants, the scan_in hold padding) is listed in the README.

@@ -1,6 +1,7 @@
 source flow/settings.tcl
 source flow/checks.tcl
 set corner $::env(CORNER)
+set mode $::env(MODE)
 set views_dir $::env(VIEWS_DIR)
 
 # LIBRARIES OF ONE CORNER
@@ -19,11 +20,11 @@ foreach master [list $bank_master $queue_master] {
 }
 
 # DESIGN AND CONSTRAINTS
-# The functional constraints are read from a copy without set_driving_cell,
+# The constraints of the mode are read from a copy without set_driving_cell,
 # because the model would count the clock ports' driving cell into every arc.
 read_db $build_dir/final.odb
 set ::clock_tree_built 1
-set sdc_file $views_dir/model_sdc/func.sdc
+set sdc_file $views_dir/model_sdc/$mode.sdc
 source flow/timing.tcl
 set_propagated_clock [all_clocks]
 
@@ -57,4 +58,6 @@ if {$partial > 0 || [llength $loaded]} {
 }
 
 # TIMING MODEL
-write_timing_model -library_name cdu_$corner -cell_name cdu $views_dir/cdu_$corner.lib
+# The functional models keep the names they were first handed over with.
+set library [expr {$mode eq "func" ? "cdu_$corner" : "cdu_${mode}_$corner"}]
+write_timing_model -library_name $library -cell_name cdu $views_dir/$library.lib

@@ -7,13 +7,15 @@ VIEWS_DIR = build/views
 VIEWS_CORNERS = SS FF
 VIEWS_MODES = func shift
 VIEWS_SESSION = openroad -no_init -no_splash -threads 4 -exit
-VIEWS_LIBS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/cdu_$(corner).lib)
+VIEWS_FUNC_LIBS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/cdu_$(corner).lib)
+VIEWS_SHIFT_LIBS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/cdu_shift_$(corner).lib)
+VIEWS_LIBS = $(VIEWS_FUNC_LIBS) $(VIEWS_SHIFT_LIBS)
 VIEWS_SPEFS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/cdu_$(corner).spef)
 VIEWS_SDCS = $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/cdu_$(mode).sdc)
 VIEWS = $(VIEWS_DIR)/cdu.gds $(VIEWS_DIR)/cdu.lef $(VIEWS_DIR)/cdu.v $(VIEWS_LIBS) $(VIEWS_SPEFS) $(VIEWS_SDCS)
 
-.PHONY: views views-check views-check-bad views-check-macro views-check-netlist views-check-parasitics \
-    pins pins-check-bad
+.PHONY: views views-check views-check-bad views-check-gds views-check-macro views-check-netlist \
+    views-check-parasitics pins pins-check-bad
 
 views: $(VIEWS)
 	@ls -l $(VIEWS)
@@ -41,32 +43,39 @@ $(VIEWS_DIR)/cdu_%.sdc: constraints/%.sdc constraints/common.sdc $(VIEWS_SPEFS) 
 
 # TIMING MODELS
 # The models are written from a copy of the constraints without the driving cell of the
-# inputs, which the model would otherwise count into every arc from a clock pin.
+# inputs, which the model would otherwise count into every arc from a clock pin. Each mode and
+# corner is written in a session of its own.
 VIEWS_MODEL_SDC = $(VIEWS_DIR)/model_sdc
-$(VIEWS_MODEL_SDC)/func.sdc: $(wildcard constraints/*.sdc)
-	@mkdir -p $(@D)
-	for file in $^; do sed '/^ *set_driving_cell/d' $$file > $(@D)/$$(basename $$file); done
-	! grep -l 'set_driving_cell' $(@D)/*.sdc
+VIEWS_MODEL_SDCS = $(patsubst constraints/%,$(VIEWS_MODEL_SDC)/%,$(wildcard constraints/*.sdc))
+$(VIEWS_MODEL_SDCS) &: $(wildcard constraints/*.sdc)
+	@mkdir -p $(VIEWS_MODEL_SDC)
+	for file in $^; do sed '/^ *set_driving_cell/d' $$file > $(VIEWS_MODEL_SDC)/$$(basename $$file); done
+	! grep -l 'set_driving_cell' $(VIEWS_MODEL_SDC)/*.sdc
 
-$(VIEWS_DIR)/cdu_%.lib: $(VIEWS_DIR)/cdu_%.spef $(VIEWS_MODEL_SDC)/func.sdc $(PNR_DIR)/final.def flow/views_model.tcl
-	CORNER=$* VIEWS_DIR=$(VIEWS_DIR) $(call layout_stage,flow/views_model.tcl,$(VIEWS_DIR)/model_$*.log)
+$(VIEWS_FUNC_LIBS): $(VIEWS_DIR)/cdu_%.lib: $(VIEWS_DIR)/cdu_%.spef $(VIEWS_MODEL_SDCS) $(PNR_DIR)/final.def flow/views_model.tcl
+	MODE=func CORNER=$* VIEWS_DIR=$(VIEWS_DIR) $(call layout_stage,flow/views_model.tcl,$(VIEWS_DIR)/model_$*.log)
+
+$(VIEWS_SHIFT_LIBS): $(VIEWS_DIR)/cdu_shift_%.lib: $(VIEWS_DIR)/cdu_%.spef $(VIEWS_MODEL_SDCS) $(PNR_DIR)/final.def flow/views_model.tcl
+	MODE=shift CORNER=$* VIEWS_DIR=$(VIEWS_DIR) $(call layout_stage,flow/views_model.tcl,$(VIEWS_DIR)/model_shift_$*.log)
 
 # READ-BACK CHECKS
-# Each view is read back once: the abstract and each timing model as a macro in an empty top,
-# the netlist by proof against the RTL, and the parasitics with the netlist and both modes'
-# constraints, whose worst slack must come within VIEWS_SLACK_TOLERANCE ps of sign-off's.
+# Each view is read back once: the layout against the abstract and the final DEF, the abstract
+# and each timing model as a macro in an empty top, the netlist by proof against the RTL, and
+# the parasitics with the netlist and both modes' constraints, whose worst slack must come
+# within VIEWS_SLACK_TOLERANCE ps of sign-off's.
 VIEWS_CHECK_DIR = $(VIEWS_DIR)/check
 VIEWS_EQUIV_DIR = build/views_equiv
 VIEWS_SLACK_TOLERANCE = 5
 VIEWS_CHECK_SESSION = openroad -no_init -no_splash -threads 2 -exit
 
-# $(call check_macro,LEF,LIB_DIR,OUT_DIR) reads the abstract with each corner's model.
-check_macro = for corner in $(VIEWS_CORNERS); do \
-    LEF=$(1) LIB_DIR=$(2) CORNER=$$corner DEF=$(PNR_DIR)/final.def OUT_DIR=$(3) \
-      $(VIEWS_CHECK_SESSION) scripts/views_check_macro.tcl > $(3)/macro_$$corner.log 2>&1 \
-      || { grep -E '^(FAIL|VIEWS CHECK)' $(3)/macro_$$corner.log || tail -5 $(3)/macro_$$corner.log; exit 1; }; \
-    grep -E '^VIEWS CHECK' $(3)/macro_$$corner.log; \
-  done
+# $(call check_macro,LEF,LIB_DIR,OUT_DIR,MODES) reads the abstract with each corner's model of
+# each mode.
+check_macro = for mode in $(4); do for corner in $(VIEWS_CORNERS); do \
+    LEF=$(1) LIB_DIR=$(2) MODE=$$mode CORNER=$$corner DEF=$(PNR_DIR)/final.def OUT_DIR=$(3) \
+      $(VIEWS_CHECK_SESSION) scripts/views_check_macro.tcl > $(3)/macro_$$mode-$$corner.log 2>&1 \
+      || { grep -E '^(FAIL|VIEWS CHECK)' $(3)/macro_$$mode-$$corner.log || tail -5 $(3)/macro_$$mode-$$corner.log; exit 1; }; \
+    grep -E '^VIEWS CHECK' $(3)/macro_$$mode-$$corner.log; \
+  done; done
 
 # $(call check_parasitics,SPEF_DIR,OUT_DIR,MODES,CORNERS) times each mode at each corner and
 # compares the worst slacks with the sign-off record.
@@ -79,12 +88,26 @@ check_parasitics = rm -f $(2)/slack-*.txt; \
   done; done; \
   tclsh scripts/views_slack_compare.tcl $(2) runs/signoff.csv $(VIEWS_SLACK_TOLERANCE)
 
-views-check: views-check-macro views-check-netlist views-check-parasitics
+views-check: views-check-gds views-check-macro views-check-netlist views-check-parasitics
 	@echo "every view read back"
+
+# The register files have no layout in the kit, so the layout holds them as empty cells.
+VIEWS_PYTHON = $(or $(PYTHON_EXE),$(error PYTHON_EXE must name a Python with KLayout's module))
+VIEWS_BLACK_BOXES = fakeregfile_128x64 fakeregfile_64x64
+
+# $(call check_gds,GDS,LOG) reads the layout back against the abstract and the final DEF.
+check_gds = $(VIEWS_PYTHON) scripts/views_gds.py $(1) --def $(PNR_DIR)/final.def --lef $(VIEWS_DIR)/cdu.lef \
+    --platform $(PLATFORM_DIR) $(foreach master,$(VIEWS_BLACK_BOXES),--black-box $(master)) > $(2) 2>&1
+
+views-check-gds: $(VIEWS_DIR)/cdu.gds $(VIEWS_DIR)/cdu.lef $(PNR_DIR)/final.def
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	@$(call check_gds,$(VIEWS_DIR)/cdu.gds,$(VIEWS_CHECK_DIR)/gds.log) \
+	  || { grep -E '^(FAIL|VIEWS CHECK)' $(VIEWS_CHECK_DIR)/gds.log || tail -5 $(VIEWS_CHECK_DIR)/gds.log; exit 1; }
+	@grep -E '^VIEWS CHECK' $(VIEWS_CHECK_DIR)/gds.log
 
 views-check-macro: $(VIEWS_DIR)/cdu.lef $(VIEWS_LIBS)
 	@mkdir -p $(VIEWS_CHECK_DIR)
-	@$(call check_macro,$(VIEWS_DIR)/cdu.lef,$(VIEWS_DIR),$(VIEWS_CHECK_DIR))
+	@$(call check_macro,$(VIEWS_DIR)/cdu.lef,$(VIEWS_DIR),$(VIEWS_CHECK_DIR),$(VIEWS_MODES))
 
 # The proof runs beside the synthesis folder, whose stages guide it.
 views-check-netlist: $(VIEWS_DIR)/cdu.v $(SYNTH_NETLIST)
@@ -96,9 +119,11 @@ views-check-parasitics: $(VIEWS_DIR)/cdu.v $(VIEWS_SPEFS) $(VIEWS_SDCS)
 	@$(call check_parasitics,$(VIEWS_DIR),$(VIEWS_CHECK_DIR),$(VIEWS_MODES),$(VIEWS_CORNERS))
 
 # DAMAGED VIEWS
-# Each check gets a copy of its view with one planted fault and must refuse it: a pin taken
-# out of the abstract, the RX0 lanes of one model related to core_clk, the port buffer of irq
-# turned into an inverter, and the resistances of the parasitics read in kilohms.
+# Each check gets a copy of its view with one planted fault and must refuse it: a pin label
+# moved off its pin and the scan flop's layout taken out of the layout, a pin taken out of the
+# abstract, the RX0 lanes of one functional model and one scan input of one shift model related
+# to core_clk, the port buffer of irq turned into an inverter, and the resistances of the
+# parasitics read in kilohms.
 VIEWS_BAD_DIR = $(VIEWS_DIR)/bad
 
 # $(call damage,SED,FROM,TO) writes a damaged copy and fails when the damage changed nothing.
@@ -106,14 +131,24 @@ damage = sed -f $(1) $(2) > $(3) && ! cmp -s $(2) $(3) || { echo "$(1) changed n
 
 views-check-bad: $(VIEWS)
 	@rm -rf $(VIEWS_BAD_DIR)
-	@mkdir -p $(VIEWS_BAD_DIR)/lef $(VIEWS_BAD_DIR)/lib $(VIEWS_BAD_DIR)/parasitics
+	@mkdir -p $(VIEWS_BAD_DIR)/gds $(VIEWS_BAD_DIR)/lef $(VIEWS_BAD_DIR)/lib $(VIEWS_BAD_DIR)/shift $(VIEWS_BAD_DIR)/parasitics
+	@for case in label cell; do \
+	  $(VIEWS_PYTHON) tests/cases/views_gds_$$case.py $(VIEWS_DIR)/cdu.gds $(VIEWS_BAD_DIR)/gds/$$case.gds || exit 1; \
+	  ! $(call check_gds,$(VIEWS_BAD_DIR)/gds/$$case.gds,$(VIEWS_BAD_DIR)/gds/$$case.log) || exit 1; \
+	done
+	@grep -h '^FAIL .*labelled' $(VIEWS_BAD_DIR)/gds/label.log
+	@grep -h '^FAIL .*standard cells with layout' $(VIEWS_BAD_DIR)/gds/cell.log
 	@$(call damage,tests/cases/views_lef_pin.sed,$(VIEWS_DIR)/cdu.lef,$(VIEWS_BAD_DIR)/lef/cdu.lef)
-	@! ( $(call check_macro,$(VIEWS_BAD_DIR)/lef/cdu.lef,$(VIEWS_DIR),$(VIEWS_BAD_DIR)/lef) )
+	@! ( $(call check_macro,$(VIEWS_BAD_DIR)/lef/cdu.lef,$(VIEWS_DIR),$(VIEWS_BAD_DIR)/lef,$(VIEWS_MODES)) )
 	@grep -h '^FAIL' $(VIEWS_BAD_DIR)/lef/macro_*.log
 	@for corner in $(VIEWS_CORNERS); do cp $(VIEWS_DIR)/cdu_$$corner.lib $(VIEWS_BAD_DIR)/lib/; done
 	@$(call damage,tests/cases/views_lib_relation.sed,$(VIEWS_DIR)/cdu_SS.lib,$(VIEWS_BAD_DIR)/lib/cdu_SS.lib)
-	@! ( $(call check_macro,$(VIEWS_DIR)/cdu.lef,$(VIEWS_BAD_DIR)/lib,$(VIEWS_BAD_DIR)/lib) )
-	@grep -h '^FAIL .*related' $(VIEWS_BAD_DIR)/lib/macro_SS.log
+	@! ( $(call check_macro,$(VIEWS_DIR)/cdu.lef,$(VIEWS_BAD_DIR)/lib,$(VIEWS_BAD_DIR)/lib,func) )
+	@grep -h '^FAIL .*related' $(VIEWS_BAD_DIR)/lib/macro_func-SS.log
+	@for corner in $(VIEWS_CORNERS); do cp $(VIEWS_DIR)/cdu_shift_$$corner.lib $(VIEWS_BAD_DIR)/shift/; done
+	@$(call damage,tests/cases/views_lib_shift_relation.sed,$(VIEWS_DIR)/cdu_shift_FF.lib,$(VIEWS_BAD_DIR)/shift/cdu_shift_FF.lib)
+	@! ( $(call check_macro,$(VIEWS_DIR)/cdu.lef,$(VIEWS_BAD_DIR)/shift,$(VIEWS_BAD_DIR)/shift,shift) )
+	@grep -h '^FAIL .*related' $(VIEWS_BAD_DIR)/shift/macro_shift-FF.log
 	@$(call damage,tests/cases/views_netlist_irq.sed,$(VIEWS_DIR)/cdu.v,$(VIEWS_BAD_DIR)/cdu.v)
 	$(MAKE) --no-print-directory global-equiv-differs GLOBAL_NETLIST_SOURCE=$(VIEWS_BAD_DIR)/cdu.v \
 	  GLOBAL_EQUIV_DIR=$(VIEWS_EQUIV_DIR)_bad

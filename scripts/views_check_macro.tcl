@@ -2,6 +2,7 @@ source flow/settings.tcl
 set lef $::env(LEF)
 set out_dir $::env(OUT_DIR)
 set corner $::env(CORNER)
+set mode $::env(MODE)
 file mkdir $out_dir
 set failures 0
 proc fail {message} {
@@ -16,6 +17,7 @@ proc examples {items} {
   if {![llength $items]} { return "" }
   return ": [join [lrange $items 0 4] {; }]"
 }
+if {$mode ni {func shift}} { fail "no check for mode '$mode'" }
 
 # DIE OF THE LAYOUT
 set def_file [open $::env(DEF)]
@@ -96,9 +98,10 @@ verdict [expr {[dict exists $covered M8]}] "M8 carries the block's straps as obs
 verdict [expr {[llength $touching] == 0}] "no obstruction touches a pin on its layer[examples $touching]"
 
 # TIMING MODEL
-# One corner per session. With two loaded, the forwarded clocks' latency
-# through the macro would mix them.
-set model $::env(LIB_DIR)/cdu_$corner.lib
+# One mode and corner per session. With two corners loaded, the forwarded
+# clocks' latency through the macro would mix them.
+set model $::env(LIB_DIR)/[expr {$mode eq "func" ? "cdu_$corner" : "cdu_${mode}_$corner"}].lib
+if {![file exists $model]} { fail "no $mode model at $corner ($model)" }
 read_liberty $model
 
 # EMPTY TOP
@@ -151,15 +154,16 @@ dict for {name direction} $model_pins {
   if {![dict exists $lef_pins $name]} { lappend differ "$name only in the model" }
 }
 verdict [expr {[llength $differ] == 0}] \
-  "$corner model: [dict size $model_pins] pins, the abstract's names and directions[examples $differ]"
+  "$mode $corner model: [dict size $model_pins] pins, the abstract's names and directions[examples $differ]"
 
 # RELATIONS
 # Arcs of the macro by clock pin: checks on inputs, clock-to-output on
-# outputs. Each lane must be related to its own clock on both edges, the
-# AXI-Lite ports to cfg_clk alone, and the TX lanes with their forwarded
-# clock to core_clk, whose edge launches both.
+# outputs. In func mode each lane must be related to its own clock on both
+# edges, the AXI-Lite ports to cfg_clk alone, and the TX lanes with their
+# forwarded clock to core_clk, whose edge launches both. In shift mode every
+# arc starts at scan_clk, and each chain's ends take its rising edge.
 set relations {}
-foreach clock {core_clk cfg_clk rx0_clk rx1_clk} {
+foreach clock {core_clk cfg_clk rx0_clk rx1_clk scan_clk} {
   set vertex [lindex [[get_pins u_cdu/$clock] vertices] 0]
   set edges [$vertex out_edge_iterator]
   while {[$edges has_next]} {
@@ -175,69 +179,109 @@ proc relations_of {pin} {
   if {![dict exists $::relations $pin]} { return {} }
   return [lsort [dict keys [dict get $::relations $pin]]]
 }
-set wrong {}
-set lanes 0
-foreach {pattern expected} {
-  {rx0_(data|frame)\[} {{rx0_clk hold fall} {rx0_clk hold rise} {rx0_clk setup fall} {rx0_clk setup rise}}
-  {rx1_(data|frame)\[} {{rx1_clk hold fall} {rx1_clk hold rise} {rx1_clk setup fall} {rx1_clk setup rise}}
-  {tx[01]_(data\[|frame\[|clk$)} {{core_clk Reg Clk to Q rise}}
-} {
-  foreach name [dict keys $lef_pins] {
-    if {![regexp "^$pattern" $name]} { continue }
-    incr lanes
-    if {[relations_of $name] ne $expected} { lappend wrong "$name: [join [relations_of $name] {, }]" }
+if {$mode eq "func"} {
+  set wrong {}
+  set lanes 0
+  foreach {pattern expected} {
+    {rx0_(data|frame)\[} {{rx0_clk hold fall} {rx0_clk hold rise} {rx0_clk setup fall} {rx0_clk setup rise}}
+    {rx1_(data|frame)\[} {{rx1_clk hold fall} {rx1_clk hold rise} {rx1_clk setup fall} {rx1_clk setup rise}}
+    {tx[01]_(data\[|frame\[|clk$)} {{core_clk Reg Clk to Q rise}}
+  } {
+    foreach name [dict keys $lef_pins] {
+      if {![regexp "^$pattern" $name]} { continue }
+      incr lanes
+      if {[relations_of $name] ne $expected} { lappend wrong "$name: [join [relations_of $name] {, }]" }
+    }
   }
+  verdict [expr {$lanes == 4 * 35 - 2 && [llength $wrong] == 0}] \
+    "$lanes link pins related to their own clock, both edges at RX[examples $wrong]"
+  set axi_timed 0
+  set wrong {}
+  foreach name [dict keys $lef_pins] {
+    if {![regexp {^(s_axi_|irq)} $name]} { continue }
+    set clocks [lsort -unique [lmap relation [relations_of $name] { lindex $relation 0 }]]
+    if {[llength $clocks]} { incr axi_timed }
+    if {$clocks ni {{} cfg_clk}} { lappend wrong "$name: [join $clocks {, }]" }
+  }
+  verdict [expr {$axi_timed > 0 && [llength $wrong] == 0}] \
+    "$axi_timed AXI-Lite and interrupt pins related to cfg_clk alone[examples $wrong]"
+} else {
+  set wrong {}
+  set chain_ends 0
+  foreach {pattern expected} {
+    {scan_in\[} {{scan_clk hold rise} {scan_clk setup rise}}
+    {scan_out\[} {{scan_clk Reg Clk to Q rise}}
+  } {
+    foreach name [dict keys $lef_pins] {
+      if {![regexp "^$pattern" $name]} { continue }
+      incr chain_ends
+      if {[relations_of $name] ne $expected} { lappend wrong "$name: [join [relations_of $name] {, }]" }
+    }
+  }
+  verdict [expr {$chain_ends == 64 && [llength $wrong] == 0}] \
+    "$chain_ends scan_in and scan_out pins related to the rising edge of scan_clk[examples $wrong]"
+  set related 0
+  set wrong {}
+  foreach name [dict keys $lef_pins] {
+    set clocks [lsort -unique [lmap relation [relations_of $name] { lindex $relation 0 }]]
+    if {[llength $clocks]} { incr related }
+    if {$clocks ni {{} scan_clk}} { lappend wrong "$name: [join $clocks {, }]" }
+  }
+  verdict [expr {$related > 64 && [llength $wrong] == 0}] "$related pins related to scan_clk alone[examples $wrong]"
 }
-verdict [expr {$lanes == 4 * 35 - 2 && [llength $wrong] == 0}] \
-  "$lanes link pins related to their own clock, both edges at RX[examples $wrong]"
-set axi_timed 0
-set wrong {}
-foreach name [dict keys $lef_pins] {
-  if {![regexp {^(s_axi_|irq)} $name]} { continue }
-  set clocks [lsort -unique [lmap relation [relations_of $name] { lindex $relation 0 }]]
-  if {[llength $clocks]} { incr axi_timed }
-  if {$clocks ni {{} cfg_clk}} { lappend wrong "$name: [join $clocks {, }]" }
-}
-verdict [expr {$axi_timed > 0 && [llength $wrong] == 0}] \
-  "$axi_timed AXI-Lite and interrupt pins related to cfg_clk alone[examples $wrong]"
 
 # PATHS THROUGH THE MACRO
 # The block's own port constraints, put on the top's ports, time a path
-# through each kind of pin at each corner.
-create_clock -name core_clk -period 941.176 [get_ports core_clk]
-create_clock -name cfg_clk -period 1882.352 [get_ports cfg_clk]
-foreach port {rx0 rx1} {
-  create_clock -name ${port}_clk -period 1882.353 [get_ports ${port}_clk]
-  set lanes [get_ports [list ${port}_data* ${port}_frame*]]
-  set_input_delay -clock ${port}_clk -max 741.176 $lanes
-  set_input_delay -clock ${port}_clk -min 200 $lanes
-  set_input_delay -clock ${port}_clk -clock_fall -max 741.176 -add_delay $lanes
-  set_input_delay -clock ${port}_clk -clock_fall -min 200 -add_delay $lanes
+# through each kind of pin at each corner. In shift mode the tester drives
+# and samples the chains' ends 5 ns from the scan_clk edge.
+if {$mode eq "func"} {
+  create_clock -name core_clk -period 941.176 [get_ports core_clk]
+  create_clock -name cfg_clk -period 1882.352 [get_ports cfg_clk]
+  foreach port {rx0 rx1} {
+    create_clock -name ${port}_clk -period 1882.353 [get_ports ${port}_clk]
+    set lanes [get_ports [list ${port}_data* ${port}_frame*]]
+    set_input_delay -clock ${port}_clk -max 741.176 $lanes
+    set_input_delay -clock ${port}_clk -min 200 $lanes
+    set_input_delay -clock ${port}_clk -clock_fall -max 741.176 -add_delay $lanes
+    set_input_delay -clock ${port}_clk -clock_fall -min 200 -add_delay $lanes
+  }
+  foreach port {tx0 tx1} {
+    create_generated_clock -name ${port}_clk -source [get_ports core_clk] -divide_by 2 [get_ports ${port}_clk]
+    set lanes [get_ports [list ${port}_data* ${port}_frame*]]
+    set_output_delay -clock ${port}_clk -max -80 $lanes
+    set_output_delay -clock ${port}_clk -min 80 $lanes
+    set_output_delay -clock ${port}_clk -clock_fall -max -80 -add_delay $lanes
+    set_output_delay -clock ${port}_clk -clock_fall -min 80 -add_delay $lanes
+  }
+  set_multicycle_path 0 -setup -start -from [get_clocks core_clk] -to [get_clocks {tx0_clk tx1_clk}]
+  set_multicycle_path -1 -hold -start -from [get_clocks core_clk] -to [get_clocks {tx0_clk tx1_clk}]
+  set_input_delay -clock cfg_clk 850 [get_ports -filter "direction == input" s_axi_*]
+  set_output_delay -clock cfg_clk 940 [get_ports -filter "direction == output" {s_axi_* irq}]
+  set_case_analysis 0 [get_ports {test_mode scan_en}]
+  set_propagated_clock [all_clocks]
+  set probes {rx0_data[7] to rx1_frame[1] to tx0_data[5] through tx1_frame[0] through s_axi_wdata[3] to s_axi_rdata[3] through}
+  set report_pin tx0_data[5]
+} else {
+  create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+  set_input_delay -clock scan_clk -max 5000 [get_ports scan_in*]
+  set_input_delay -clock scan_clk -min 0 [get_ports scan_in*]
+  set_output_delay -clock scan_clk -max 5000 [get_ports scan_out*]
+  set_output_delay -clock scan_clk -min 0 [get_ports scan_out*]
+  set_case_analysis 1 [get_ports {test_mode scan_en}]
+  set_propagated_clock [all_clocks]
+  set probes {scan_in[0] to scan_in[31] to scan_out[0] through scan_out[31] through}
+  set report_pin scan_out[0]
 }
-foreach port {tx0 tx1} {
-  create_generated_clock -name ${port}_clk -source [get_ports core_clk] -divide_by 2 [get_ports ${port}_clk]
-  set lanes [get_ports [list ${port}_data* ${port}_frame*]]
-  set_output_delay -clock ${port}_clk -max -80 $lanes
-  set_output_delay -clock ${port}_clk -min 80 $lanes
-  set_output_delay -clock ${port}_clk -clock_fall -max -80 -add_delay $lanes
-  set_output_delay -clock ${port}_clk -clock_fall -min 80 -add_delay $lanes
-}
-set_multicycle_path 0 -setup -start -from [get_clocks core_clk] -to [get_clocks {tx0_clk tx1_clk}]
-set_multicycle_path -1 -hold -start -from [get_clocks core_clk] -to [get_clocks {tx0_clk tx1_clk}]
-set_input_delay -clock cfg_clk 850 [get_ports -filter "direction == input" s_axi_*]
-set_output_delay -clock cfg_clk 940 [get_ports -filter "direction == output" {s_axi_* irq}]
-set_case_analysis 0 [get_ports {test_mode scan_en}]
-set_propagated_clock [all_clocks]
 
-foreach {pin kind} {rx0_data[7] to rx1_frame[1] to tx0_data[5] through tx1_frame[0] through s_axi_wdata[3] to s_axi_rdata[3] through} {
+foreach {pin kind} $probes {
   foreach delay {max min} {
     set paths [find_timing_paths -path_delay $delay -$kind [get_pins u_cdu/$pin]]
     set slack [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}]
     verdict [expr {[string is double -strict $slack] && abs($slack) < 1e6}] \
-      "$corner $delay path $kind u_cdu/$pin: slack [expr {[string is double -strict $slack] ? [format %.1f $slack] : $slack}] ps"
+      "$mode $corner $delay path $kind u_cdu/$pin: slack [expr {[string is double -strict $slack] ? [format %.1f $slack] : $slack}] ps"
   }
 }
-report_checks -through [get_pins u_cdu/tx0_data[5]] -format full_clock_expanded > $out_dir/tx0_path_$corner.rpt
+report_checks -through [get_pins u_cdu/$report_pin] -format full_clock_expanded > $out_dir/path_${mode}_$corner.rpt
 
 if {$failures} { fail "$failures checks of the abstract and the timing models failed" }
 puts "VIEWS CHECK PASS: abstract and timing models"
