@@ -79,7 +79,9 @@
     "inc": [
       "tb"
     ],
-    "data": [],
+    "data": [
+      "tb/one_bank_cells.hex"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",

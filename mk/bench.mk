@@ -3,7 +3,7 @@ BENCH_DIR = build/bench
 BENCH_FILES = $(sort $(wildcard rtl/*.v)) $(sort $(wildcard models/*.v)) tb/cdu_tb.sv
 BENCH_THREADS ?= 4
 
-.PHONY: bench-build bench-wrap bench-compare
+.PHONY: bench-build bench-wrap bench-compare bench-cells bench-cells-check
 bench-build:
 	mkdir -p $(BENCH_DIR)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Itb --top-module cdu_tb -j $(BENCH_THREADS) \
@@ -40,3 +40,28 @@ bench-compare: bench-build
 	sed '0,/^TRACE tx 1 /{//d}' $(COMPARE_DIR)/one_bank.log > $(COMPARE_DIR)/one_bank_damaged.log
 	! python3 scripts/compare_model.py $(COMPARE_DIR)/one_bank_damaged.log > $(COMPARE_DIR)/damaged.txt
 	tail -1 $(COMPARE_DIR)/damaged.txt
+
+# EXPECTED CELLS OF ONE_BANK
+# The one_bank run holds every TX cell to the reference model's, in order and cycle. The file
+# comes from a trace of the run and the model. bench-cells writes it again. bench-cells-check
+# requires the committed file to equal a fresh one, the run to pass with it, and the run to fail
+# on a copy in which one cell leaves two cycles late.
+CELLS_DIR = $(BENCH_DIR)/cells
+CELLS_FILE = tb/one_bank_cells.hex
+CELLS_RUN = $(BENCH_DIR)/cdu_tb +test=one_bank +period_ns=0.941176
+
+bench-cells: bench-build
+	mkdir -p $(CELLS_DIR)
+	$(CELLS_RUN) +trace +no_expected_cells > $(CELLS_DIR)/trace.log 2>&1
+	python3 scripts/expected_cells.py $(CELLS_DIR)/trace.log $(CELLS_FILE)
+
+bench-cells-check: bench-build
+	mkdir -p $(CELLS_DIR)
+	$(CELLS_RUN) +trace +no_expected_cells > $(CELLS_DIR)/trace.log 2>&1
+	python3 scripts/expected_cells.py $(CELLS_DIR)/trace.log $(CELLS_DIR)/fresh.hex > $(CELLS_DIR)/fresh.txt
+	cmp $(CELLS_DIR)/fresh.hex $(CELLS_FILE)
+	$(CELLS_RUN) > $(CELLS_DIR)/compared.log 2>&1; grep -qx 'BENCH PASS' $(CELLS_DIR)/compared.log
+	grep 'compared with the model' $(CELLS_DIR)/compared.log
+	python3 scripts/expected_cells.py --move-cell 3000 $(CELLS_DIR)/trace.log $(CELLS_DIR)/moved.hex > /dev/null
+	$(CELLS_RUN) +expected_cells=$(CELLS_DIR)/moved.hex > $(CELLS_DIR)/moved.log 2>&1; \
+	  grep -m1 '^ERROR' $(CELLS_DIR)/moved.log; grep -qx 'BENCH FAIL' $(CELLS_DIR)/moved.log

@@ -48,6 +48,7 @@ ci-model:
 # MODEL AGAINST THE RTL
 ci-compare:
 	$(CI_MAKE) bench-compare
+	$(CI_MAKE) bench-cells-check
 
 # FLOW TO GLOBAL PLACEMENT
 # The stages fail on an unconstrained endpoint, a constraint that matches nothing, an

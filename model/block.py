@@ -86,6 +86,8 @@ class BlockModel:
         self.picked_before = None                # dest picked in the previous cycle
         self.refresh_dest = 0
         self.refresh_due = None
+        self.refreshes = []                      # (cycle, dest, how the refresh was served)
+        self.refresh_waiting = None              # cycle since which a forced refresh waits for FIFO room
         self.changes = []                        # (cycle, what, profile index, value), in cycle order
 
         # OUTPUT QUEUES AND TX
@@ -210,7 +212,13 @@ class BlockModel:
             dest = self.refresh_dest
             in_arrival_bank = arrival is not None and self.bank_of(dest) == arrival_bank
             if not in_arrival_bank or self._fifo_room(cycle):
+                how = ("held for FIFO room" if self.refresh_waiting is not None
+                       else "forced in the arrival's bank" if in_arrival_bank else "forced")
+                self.refreshes.append((cycle, dest, how))
+                self.refresh_waiting = None
                 return dest, "refresh", in_arrival_bank
+            if self.refresh_waiting is None:
+                self.refresh_waiting = cycle
 
         # The arrival's bank has a candidate whenever the arrival's destination is not in flight
         for offset in range(self.num_banks):
@@ -226,6 +234,7 @@ class BlockModel:
         if self.refresh_due is not None:
             dest = self.refresh_dest
             if arrival is None or self.bank_of(dest) != arrival_bank:
+                self.refreshes.append((cycle, dest, "idle"))
                 return dest, "refresh", False
         return None, None, False
 
@@ -313,6 +322,8 @@ class BlockModel:
                 and self.refresh_due is None):
             self.refresh_due = cycle
         if self.refresh_due is not None and self.refresh_dest in self.in_flight:
+            self.refreshes.append((cycle, self.refresh_dest, "in flight"))
+            self.refresh_waiting = None
             self._refresh_served()
         forced = self.refresh_due is not None and cycle - self.refresh_due >= REFRESH_INTERVAL - 1
 

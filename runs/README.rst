@@ -34,4 +34,5 @@ release-1.0      FIFO ack reset      release         +30.9 0      +5.8  0       
 hold-tree-1      test nets repaired  sign-off slack  +26.0 0      +7.7  0        0   6,438      a6e6f14
 scan-order-2     FIFO ack reset      GDS, twice      \-    \-     \-    \-       0   6,510      a6e6f14
 views-2          FIFO ack reset      views           +24.6 0      +8.4  \-       0   \-         a6e6f14
+verif-2          RTL, no netlist     bench, mutants  \-    \-     \-    \-       \-  \-         a6e6f14
 ================ =================== =============== ===== ====== ===== ======== === ========== =======

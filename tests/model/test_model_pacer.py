@@ -287,9 +287,31 @@ def test_refresh_forced_in_arrival_bank():
     forced = CLEAR_CYCLES + 2 * REFRESH_INTERVAL - 1
     refreshes = [record for record in model.records if record.reason == "refresh"]
     assert [(record.operation.cycle, record.operation.dest) for record in refreshes] == [(forced, 0)]
+    assert model.refreshes == [(forced, 0, "forced in the arrival's bank")]
     assert [record.operation.lane for record in model.records if record.operation.cycle == forced] == [PACING]
     model.drain()
     assert emitted_credits(model) == 4200
+    assert_consistent(model)
+
+
+def test_forced_refresh_in_arrival_bank_waits_for_fifo_room():
+    # Both ports send to bank 0 for 20 cycles, so the FIFOs fill, and the stream that follows keeps
+    # them full until it ends. The refresh of destination 0 waits until they hold four entries or fewer.
+    dests = [16 * k for k in range(1, 16)]
+    forced = CLEAR_CYCLES + 2 * REFRESH_INTERVAL - 1
+    cells = [(START + i, 0, REQUEST, dests[i % 15], 1) for i in range(forced - 100 - START)]
+    cells += [(forced - 100 + i // 2, i % 2, REQUEST, dests[i % 15], 1) for i in range(40)]
+    cells += [(forced - 80 + i, 0, REQUEST, dests[i % 15], 1) for i in range(200)]
+    model = stream_model(cells)
+    model.run(forced + 1)
+    assert max(model.fifo_level(port, forced) for port in (0, 1)) > 4
+    assert not model.refreshes
+    model.run(forced + 400)
+    (cycle, dest, how), = model.refreshes
+    assert dest == 0 and how == "held for FIFO room" and cycle > forced
+    assert all(model.fifo_level(port, cycle) <= 4 for port in (0, 1))
+    model.drain()
+    assert emitted_credits(model) == len(cells)
     assert_consistent(model)
 
 
