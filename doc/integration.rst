@@ -8,8 +8,8 @@ tell the chip's integration team what the block expects at its pins and what
 it hands over. The pins and their places are listed in doc/pins.rst, their
 function in doc/interface.rst.
 
-The figures are those of release 1.0, the layout of commit 85cc3fc
-(runs/release-1.0.rst). The record or measurement that made a figure is given
+The figures are those of release 1.1, the layout of commit 954c086
+(runs/release-1.1.rst). The record or measurement that made a figure is given
 in brackets (runs/NAME.rst) or named in the table.
 
 Clocks
@@ -65,22 +65,20 @@ extracted layout.
 ================================ ================== ================== ====================
 Clock pin, sinks                 SS insertion, skew FF insertion, skew Source
 ================================ ================== ================== ====================
-core_clk, 4,865 sinks (40 macro) 319.7, 47.0        197.4, 33.0        make clocks
-cfg_clk, 842 sinks               247.4, 3.6         154.1, 3.7         final stage report
-rx0_clk, 68 capture flops        138.3, 2.3         77.5, 2.6          make clocks
-rx1_clk, 68 capture flops        135.8, 1.8         76.5, 1.6          make clocks
-tx0_clk at its pin               398.6              237.2              make clocks
-tx1_clk at its pin               400.0              235.5              make clocks
+core_clk, 4,865 sinks (40 macro) 322.5, 51.8        197.3, 34.3        make clocks
+cfg_clk, 842 sinks               254.8, 4.0         161.0, 3.3         make clocks
+rx0_clk, 68 capture flops        135.4, 2.5         76.0, 2.8          make clocks
+rx1_clk, 68 capture flops        136.0, 2.0         76.2, 2.1          make clocks
+tx0_clk at its pin               399.8              235.9              make clocks
+tx1_clk at its pin               396.8              233.6              make clocks
 ================================ ================== ================== ====================
 
 Insertion is the latest arrival at a sink, in ps, and skew the spread over the
-sinks. ``make clocks`` times one corner a session on the extracted layout;
-the cfg_clk figures come from the final stage's report, which loads both
-corners. The forwarded clocks' figures count from the core_clk pin. The final stage
-reads both corners in one session, which mixes the corners in a generated
-clock's latency, so the TX figures are those of a session with one corner
-loaded (``make clocks``, README). The core_clk tree meets its targets of 350
-ps of insertion and 80 ps of skew, and the forwarded clocks meet 420 ps.
+sinks. ``make clocks`` times one corner a session on the extracted layout,
+because with both corners loaded a generated clock's latency mixes them. The
+forwarded clocks' figures count from the core_clk pin. The core_clk tree meets
+its targets of 350 ps of insertion and 80 ps of skew, and the forwarded clocks
+meet 420 ps.
 
 The timing models hold each corner's latencies as ``min_clock_tree_path``
 and ``max_clock_tree_path`` of each clock pin, as tables over the transition
@@ -133,10 +131,10 @@ slack of every lane at both corners. Its summary [lanes-final]:
 ==== ================= ================= ================ ===============
 Port SS skew (ps)      FF skew (ps)      Worst setup (ps) Worst hold (ps)
 ==== ================= ================= ================ ===============
-rx0  -59.7 to -30.2    -33.1 to -18.8    146.8            106.2
-rx1  -58.6 to -25.5    -32.8 to -16.5    141.4            107.0
-tx0  -7.3 to 0.6       -3.9 to 0.0       11.6             47.4
-tx1  -7.8 to -1.3      -3.3 to -0.7      13.7             46.8
+rx0  -59.3 to -29.5    -33.0 to -18.4    146.3            106.4
+rx1  -59.4 to -28.9    -32.9 to -18.5    145.5            106.4
+tx0  -11.2 to -3.6     -4.9 to -1.1      16.1             43.4
+tx1  -7.3 to -0.8      -3.3 to -0.4      13.3             47.5
 ==== ================= ================= ================ ===============
 
 RX skew is the data path minus the clock path from the pins to the capture
@@ -158,8 +156,8 @@ AXI4-Lite and interrupt
 The AXI4-Lite slave and irq run on cfg_clk, with their pins on the west edge
 (irq on the north edge). The block was closed with an input delay of 850 ps
 and an output delay of 940 ps (0 ps for hold) against cfg_clk, counted from
-the mean arrival of cfg_clk at the block's registers, which is 246.0 ps from
-the pin at SS (final stage report). The timing models relate every AXI-Lite pin to
+the mean arrival of cfg_clk at the block's registers, which is 232.9 ps from
+the pin at SS [signoff-4]. The timing models relate every AXI-Lite pin to
 cfg_clk alone. The inputs that the register map ignores (address bits 1:0,
 wdata[31:24], wstrb[3]) and the constant responses bresp and rresp have no
 arcs.
@@ -204,8 +202,8 @@ VDD and VSS are the block's supply pins, each 18 straps of 1.6 um on M9
 running from south to north over the core. M8 straps lie under them inside
 the block. The block was signed off with a static drop of at most 2% of the
 supply on each rail, measured from its M9 pins with every strap fed along its
-whole length. It reached 1.39% (9.71 mV) at a workload power of 176.7 mW
-[signoff-3]. Both figures are estimates, because they rest on the register
+whole length. It reached 1.39% (9.71 mV) at a workload power of 177.0 mW
+[signoff-4]. Both figures are estimates, because they rest on the register
 files' typical-only views and the stated macro powers.
 
 The drops of the two levels add. The chip must deliver the supply to the
@@ -273,11 +271,11 @@ The checks are these:
   (scripts/views_check_parasitics.tcl).
 
 In shift mode the block counts the tester's delays from the mean arrival of
-scan_clk at its registers, which is 414.1 ps from the pin at SS and 240.3 ps
-at FF. The shift models relate scan_in to the scan_clk pin, so their hold
-time at a scan_in pin includes the tree. By the models, a scan input must
-stay valid for up to 262.6 ps at SS (149.2 ps at FF) after the scan_clk edge
-at the block's pin (runs/views-2.rst). A tester that changes the inputs 5 ns
+scan_clk at its registers, which is 412.3 ps from the pin at SS and 242.5 ps
+at FF [signoff-4]. The shift models relate scan_in to the scan_clk pin, so
+their hold time at a scan_in pin includes the tree. By the models, a scan
+input must stay valid for up to 316.2 ps at SS (188.2 ps at FF) after the
+scan_clk edge at the block's pin [release-1.1]. A tester that changes the inputs 5 ns
 after the edge meets this by a wide margin.
 
 For flat timing at the chip, read cdu.v, link the chip, and read each
@@ -304,6 +302,5 @@ Known limits
   mode. Only the ends of the chains and the outputs are timed as the block
   times them. The models' area is the block's cell area, and the die size is
   the abstract's.
-* signoff/pending is empty at release 1.0. What the block still leaves open
-  (tx0's setup margin of 11.6 ps against the 10 ps floor, five surviving
-  mutants, the scan_in hold padding) is listed in the README.
+* signoff/pending is empty at release 1.1. What the block still leaves open
+  is listed in the README.

@@ -36,4 +36,5 @@ scan-order-2     FIFO ack reset      GDS, twice      \-    \-     \-    \-      
 views-2          FIFO ack reset      views           +24.6 0      +8.4  \-       0   \-         a6e6f14
 verif-2          RTL, no netlist     bench, mutants  \-    \-     \-    \-       \-  \-         a6e6f14
 signoff-4        test nets repaired  sign-off (PASS) +26.0 0      +7.7  0        0   6,439      e7ed329
+release-1.1      test nets repaired  release         +26.0 0      +7.7  0        0   6,439      954c086
 ================ =================== =============== ===== ====== ===== ======== === ========== =======

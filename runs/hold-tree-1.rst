@@ -75,16 +75,16 @@ A partial sign-off run on the new layout (``--only
 slack,clocks,electrical,sdc,constrained,exceptions,parasitics``) passed every
 item. Its worst slacks, in ps:
 
-===== ====== ===== =====
-Mode  Corner Setup Hold
-===== ====== ===== =====
-func  SS     +13.3 +34.6
-func  TT     +19.7 +18.2
-func  FF     +21.9 +7.7
+===== ====== ====== =====
+Mode  Corner Setup  Hold
+===== ====== ====== =====
+func  SS     +13.3  +34.6
+func  TT     +19.7  +18.2
+func  FF     +21.9  +7.7
 shift SS     +779.6 +14.6
 shift TT     +827.2 +15.4
 shift FF     +854.5 +7.7
-===== ====== ===== =====
+===== ====== ====== =====
 
 The worst func setup is a tx1 lane against its forwarded clock. Between
 registers the worst core_clk setup at SS is +26.0 ps (+30.9 before). The
