@@ -42,9 +42,13 @@ The view checks read each view back:
       measured shift at FF: worst setup 854.5 ps, worst hold 7.7 ps
 
   The worst setup and hold over all modes and corners equal the sign-off
-  record. Shift hold at SS reads 33.6 ps on the views against sign-off's
-  14.6 ps. The check compares only the worst figures, and we have not looked
-  into the difference.
+  record, which is all that the check compares. Shift hold at SS reads
+  33.6 ps on the views against sign-off's 14.6 ps. Both paths start at a
+  scan_in port, whose delays count from a reference register. The hand-off
+  shift constraints name one register for both corners
+  (``u_banks.banks[12].u_bank.u_macro/rclk``), and sign-off took
+  ``u_tx1.lane_data[3]$_DFF_P_/CLK`` at SS, so the views read that input hold
+  about 19 ps better than sign-off does.
 * In the shift models, a scan input must stay valid for up to 316.2 ps at
   SS (188.2 ps at FF) after the scan_clk edge at the block's pin, measured
   on scan_in[0] and scan_in[31]. Release 1.0 needed 262.6 ps, because its
