@@ -96,9 +96,22 @@ shift simulation, the reset simulations, the lane table (tx0 +16.1 ps, tx1
 Not fixed
 ---------
 
-Some register file inputs keep more padding than either corner needs. The
-write data of both queues from ``u_regs.source_id``, for example, carries
-five buffers and ends with 40 ps of hold slack at FF in shift mode, against
-the 10 ps margin of the repair, and the flow's own view of the tree stage
-shows the same 43 ps. We have not found why the repair padded these past
-its margin.
+Some register file inputs keep more padding than either corner needs. We
+probed four write data pins of the queues in a copy of the tree stage,
+before its setup repair, before its hold repair and after it, in the flow's
+own view with both modes and corners loaded:
+
+* ``queues[1]...wdata_in[30]`` missed shift hold at the fast corner by
+  0.4 ps before the setup repair. The hold pass inside the setup repair
+  (34 buffers in all) gave it five BUFx2, and it left the stage at +43 ps.
+* ``queues[1]...wdata_in[32]`` missed by 2.3 ps before the hold repair and
+  left it at +119 ps behind eleven buffers. Seven of them pad a branch of
+  ``u_regs.source_id[2]`` that also feeds ``queues[0]...wdata_in[32]``,
+  ``queues[2]...wdata_in[32]`` and two gates into the queues' second_body
+  flops. The tightest end behind that branch leaves the repair at +35 ps
+  (``queues[0]...wdata_in[32]``, shift mode), so no end asked for all
+  seven.
+
+Giving the setup call of the tree stage the hold margin and
+``-hold_missed_only`` as well changed nothing. We have not found why the
+repair pads these nets past its 10 ps margin.
