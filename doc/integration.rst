@@ -230,19 +230,36 @@ Abstract           cdu.lef               Size, every pin on its layer and edge, 
                                          pin, and M8 where the block's straps run (flow/views.tcl).
 Timing models      cdu_SS.lib,           The block as one cell in func mode, each corner written in a
                    cdu_FF.lib            session of its own from the routed database and its extracted
-                                         parasitics, with the constraints less their driving cell
-                                         (flow/views_model.tcl).
+                                         parasitics, with that corner's hand-off constraints less their
+                                         driving cell (flow/views_model.tcl).
 Shift models       cdu_shift_SS.lib,     The same cell in shift mode, written the same way from the
-                   cdu_shift_FF.lib      shift constraints. scan_clk is the only clock.
+                   cdu_shift_FF.lib      shift constraints of each corner. scan_clk is the only clock.
 Netlist            cdu.v                 The netlist of the final database without taps and fill, the
                                          one the layout and LVS hold (flow/views.tcl).
 Parasitics         cdu_SS.spef,          The extraction of the final DEF with the sign-off settings (the
                    cdu_FF.spef           kit's rules and the platform's via resistances). The kit has one
                                          set of rules, so both files are the same (flow/views_spef.tcl).
-Constraints        cdu_func.sdc,         Each mode's constraints as read on the routed layout, with the
-                   cdu_shift.sdc         reference registers of the port budgets resolved
-                                         (flow/views_sdc.tcl).
+Constraints        cdu_func_SS.sdc,      The constraints of one mode as read on the routed layout with
+                   cdu_func_FF.sdc,      one corner loaded, so that the reference register of every port
+                   cdu_shift_SS.sdc,     budget is the one of that corner (flow/views_sdc.tcl).
+                   cdu_shift_FF.sdc
 ================== ===================== ================================================================
+
+The port budgets count from the register whose clock arrival is nearest the
+mean arrival of the port's clock, and that register is not the same at SS and
+FF. An SDC file holds one reference per port delay and is read once per mode,
+so a single file cannot carry both corners' references. We therefore hand
+over one file per mode and corner, and each must be read with its own corner
+alone: in a session per corner, or in a timer with modes and scenes as a mode
+of its own (func_SS, say) whose only scene is that corner. Applied at the
+other corner, a file moves the port delays by the difference between the two
+registers' clock paths. The release 1.1 files named one register for both
+corners, and scan_in hold at SS read 19 ps better on them than at sign-off
+(runs/views-3.rst).
+
+The files are written in OpenROAD from the final DEF. The router's timer
+puts the mean arrival of scan_clk at SS 18.8 ps later, nearest the clock pin
+of a register file, which sign-off does not choose.
 
 The checks are these:
 
@@ -265,10 +282,14 @@ The checks are these:
   (scripts/views_check_macro.tcl).
 * The netlist is proved equal to the RTL by the same job as the placed
   netlist in continuous integration (``make global-equiv``).
-* The parasitics are read with the netlist and each mode's constraints, one
-  corner a session, and the worst setup and hold slack must come within 5 ps
-  of sign-off's figures in runs/signoff.csv
-  (scripts/views_check_parasitics.tcl).
+* The parasitics are read with the netlist and the constraints of each mode
+  and corner, one session each, and the worst setup and hold slack of every
+  session must come within 5 ps of sign-off's figure for that mode and corner
+  (scripts/views_check_parasitics.tcl, scripts/views_slack_compare.tcl).
+  The figures are in runs/signoff-modes.csv, which ``make signoff-modes``
+  writes from the report of the sign-off run (scripts/signoff_modes.py). Its
+  worst setup and hold must equal those of runs/signoff.csv, so that both
+  come from the same run.
 
 In shift mode the block counts the tester's delays from the mean arrival of
 scan_clk at its registers, which is 412.3 ps from the pin at SS and 242.5 ps
@@ -280,9 +301,9 @@ after the edge meets this by a wide margin.
 
 For flat timing at the chip, read cdu.v, link the chip, and read each
 corner's SPEF with ``-path`` set to the block's instance. The exceptions of
-cdu_func.sdc (the FIFO crossings, the reset bounds and the register-file
-derates) name the block's cells and must be applied under the same instance
-path.
+cdu_func_SS.sdc and cdu_func_FF.sdc (the FIFO crossings, the reset bounds
+and the register-file derates) name the block's cells and must be applied
+under the same instance path.
 
 Known limits
 ------------
@@ -302,5 +323,11 @@ Known limits
   mode. Only the ends of the chains and the outputs are timed as the block
   times them. The models' area is the block's cell area, and the die size is
   the abstract's.
+* The functional constraint files name the same reference registers as
+  sign-off. The shift files name other TX lane registers
+  (``u_tx0.lane_data[19]`` at SS against ``u_tx1.lane_data[3]``, and
+  ``u_tx1.lane_data[18]`` at FF against ``u_tx0.lane_data[2]``), and shift
+  hold reads 1.4 ps lower on them than at sign-off at both corners
+  (runs/views-3.rst).
 * signoff/pending is empty at release 1.1. What the block still leaves open
   is listed in the README.

@@ -20,11 +20,12 @@ foreach master [list $bank_master $queue_master] {
 }
 
 # DESIGN AND CONSTRAINTS
-# The constraints of the mode are read from a copy without set_driving_cell,
-# because the model would count the clock ports' driving cell into every arc.
+# The hand-off constraints of the mode and corner are read from a copy without
+# set_driving_cell, because the model would count the clock ports' driving
+# cell into every arc.
 read_db $build_dir/final.odb
 set ::clock_tree_built 1
-set sdc_file $views_dir/model_sdc/$mode.sdc
+set sdc_file $views_dir/model_sdc/cdu_${mode}_$corner.sdc
 source flow/timing.tcl
 set_propagated_clock [all_clocks]
 

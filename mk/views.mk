@@ -11,11 +11,13 @@ VIEWS_FUNC_LIBS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/cdu_$(corner).l
 VIEWS_SHIFT_LIBS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/cdu_shift_$(corner).lib)
 VIEWS_LIBS = $(VIEWS_FUNC_LIBS) $(VIEWS_SHIFT_LIBS)
 VIEWS_SPEFS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/cdu_$(corner).spef)
-VIEWS_SDCS = $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/cdu_$(mode).sdc)
+VIEWS_FUNC_SDCS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/cdu_func_$(corner).sdc)
+VIEWS_SHIFT_SDCS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/cdu_shift_$(corner).sdc)
+VIEWS_SDCS = $(VIEWS_FUNC_SDCS) $(VIEWS_SHIFT_SDCS)
 VIEWS = $(VIEWS_DIR)/cdu.gds $(VIEWS_DIR)/cdu.lef $(VIEWS_DIR)/cdu.v $(VIEWS_LIBS) $(VIEWS_SPEFS) $(VIEWS_SDCS)
 
 .PHONY: views views-check views-check-bad views-check-gds views-check-macro views-check-netlist \
-    views-check-parasitics pins pins-check-bad
+    views-check-parasitics pins pins-check-bad signoff-modes
 
 views: $(VIEWS)
 	@ls -l $(VIEWS)
@@ -38,35 +40,49 @@ $(VIEWS_SPEFS) &: $(PNR_DIR)/final.def flow/views_spef.tcl
 	  > $(VIEWS_DIR)/spef.log 2>&1 || { tail -5 $(VIEWS_DIR)/spef.log; false; }
 
 # CONSTRAINTS
-$(VIEWS_DIR)/cdu_%.sdc: constraints/%.sdc constraints/common.sdc $(VIEWS_SPEFS) flow/views_sdc.tcl
-	MODE=$* VIEWS_DIR=$(VIEWS_DIR) $(call layout_stage,flow/views_sdc.tcl,$(VIEWS_DIR)/sdc_$*.log)
+# Each mode and corner is written in a session with that corner alone, because the port delays
+# count from the register nearest the mean clock arrival, which differs between the corners.
+# The sessions run in OpenROAD from the final DEF, because the router's timer puts the mean
+# arrival of scan_clk at SS 18.8 ps later, nearest a register file's clock pin, and its
+# constraints then read scan_in hold 19 ps better than sign-off does.
+VIEWS_SDC_INPUTS = constraints/common.sdc $(PNR_DIR)/final.def flow/views_sdc.tcl
+
+# $(call write_sdc,MODE,CORNERS,FILE,LOG) writes one mode's constraints as read on the layout.
+write_sdc = MODE=$(1) CORNERS="$(2)" SDC=$(3) VIEWS_DIR=$(VIEWS_DIR) $(VIEWS_SESSION) flow/views_sdc.tcl \
+    > $(4) 2>&1 || { tail -5 $(4); false; }
+
+$(VIEWS_FUNC_SDCS): $(VIEWS_DIR)/cdu_func_%.sdc: constraints/func.sdc $(VIEWS_DIR)/cdu_%.spef $(VIEWS_SDC_INPUTS)
+	$(call write_sdc,func,$*,$@,$(VIEWS_DIR)/sdc_func_$*.log)
+
+$(VIEWS_SHIFT_SDCS): $(VIEWS_DIR)/cdu_shift_%.sdc: constraints/shift.sdc $(VIEWS_DIR)/cdu_%.spef $(VIEWS_SDC_INPUTS)
+	$(call write_sdc,shift,$*,$@,$(VIEWS_DIR)/sdc_shift_$*.log)
 
 # TIMING MODELS
-# The models are written from a copy of the constraints without the driving cell of the
-# inputs, which the model would otherwise count into every arc from a clock pin. Each mode and
-# corner is written in a session of its own.
+# The models are written from a copy of the hand-off constraints of their mode and corner
+# without the driving cell of the inputs, which the model would otherwise count into every arc
+# from a clock pin. Each mode and corner is written in a session of its own.
 VIEWS_MODEL_SDC = $(VIEWS_DIR)/model_sdc
-VIEWS_MODEL_SDCS = $(patsubst constraints/%,$(VIEWS_MODEL_SDC)/%,$(wildcard constraints/*.sdc))
-$(VIEWS_MODEL_SDCS) &: $(wildcard constraints/*.sdc)
-	@mkdir -p $(VIEWS_MODEL_SDC)
-	for file in $^; do sed '/^ *set_driving_cell/d' $$file > $(VIEWS_MODEL_SDC)/$$(basename $$file); done
-	! grep -l 'set_driving_cell' $(VIEWS_MODEL_SDC)/*.sdc
+$(VIEWS_MODEL_SDC)/%.sdc: $(VIEWS_DIR)/%.sdc
+	@mkdir -p $(@D)
+	sed '/^ *set_driving_cell/d' $< > $@
+	! grep -l 'set_driving_cell' $@
 
-$(VIEWS_FUNC_LIBS): $(VIEWS_DIR)/cdu_%.lib: $(VIEWS_DIR)/cdu_%.spef $(VIEWS_MODEL_SDCS) $(PNR_DIR)/final.def flow/views_model.tcl
+$(VIEWS_FUNC_LIBS): $(VIEWS_DIR)/cdu_%.lib: $(VIEWS_DIR)/cdu_%.spef $(VIEWS_MODEL_SDC)/cdu_func_%.sdc $(PNR_DIR)/final.def flow/views_model.tcl
 	MODE=func CORNER=$* VIEWS_DIR=$(VIEWS_DIR) $(call layout_stage,flow/views_model.tcl,$(VIEWS_DIR)/model_$*.log)
 
-$(VIEWS_SHIFT_LIBS): $(VIEWS_DIR)/cdu_shift_%.lib: $(VIEWS_DIR)/cdu_%.spef $(VIEWS_MODEL_SDCS) $(PNR_DIR)/final.def flow/views_model.tcl
+$(VIEWS_SHIFT_LIBS): $(VIEWS_DIR)/cdu_shift_%.lib: $(VIEWS_DIR)/cdu_%.spef $(VIEWS_MODEL_SDC)/cdu_shift_%.sdc $(PNR_DIR)/final.def flow/views_model.tcl
 	MODE=shift CORNER=$* VIEWS_DIR=$(VIEWS_DIR) $(call layout_stage,flow/views_model.tcl,$(VIEWS_DIR)/model_shift_$*.log)
 
 # READ-BACK CHECKS
 # Each view is read back once: the layout against the abstract and the final DEF, the abstract
 # and each timing model as a macro in an empty top, the netlist by proof against the RTL, and
-# the parasitics with the netlist and both modes' constraints, whose worst slack must come
-# within VIEWS_SLACK_TOLERANCE ps of sign-off's.
+# the parasitics with the netlist and the constraints of each mode and corner, whose worst
+# slack must come within VIEWS_SLACK_TOLERANCE ps of sign-off's for that mode and corner.
 VIEWS_CHECK_DIR = $(VIEWS_DIR)/check
 VIEWS_EQUIV_DIR = build/views_equiv
 VIEWS_SLACK_TOLERANCE = 5
 VIEWS_CHECK_SESSION = openroad -no_init -no_splash -threads 2 -exit
+VIEWS_SIGNOFF_TABLE = runs/signoff-modes.csv
 
 # $(call check_macro,LEF,LIB_DIR,OUT_DIR,MODES) reads the abstract with each corner's model of
 # each mode.
@@ -77,16 +93,16 @@ check_macro = for mode in $(4); do for corner in $(VIEWS_CORNERS); do \
     grep -E '^VIEWS CHECK' $(3)/macro_$$mode-$$corner.log; \
   done; done
 
-# $(call check_parasitics,SPEF_DIR,OUT_DIR,MODES,CORNERS) times each mode at each corner and
-# compares the worst slacks with the sign-off record.
-check_parasitics = rm -f $(2)/slack-*.txt; \
-  for mode in $(3); do for corner in $(4); do \
-    VIEWS_DIR=$(VIEWS_DIR) SPEF_DIR=$(1) MODE=$$mode CORNER=$$corner OUT_DIR=$(2) \
-      $(VIEWS_CHECK_SESSION) scripts/views_check_parasitics.tcl > $(2)/parasitics_$$mode-$$corner.log 2>&1 \
-      || { grep -E '^VIEWS CHECK' $(2)/parasitics_$$mode-$$corner.log || tail -5 $(2)/parasitics_$$mode-$$corner.log; exit 1; }; \
-    grep '^measured' $(2)/parasitics_$$mode-$$corner.log; \
+# $(call check_parasitics,SPEF_DIR,SDC_DIR,OUT_DIR,MODES,CORNERS) times each mode at each
+# corner and compares the worst slacks with sign-off's figures for that mode and corner.
+check_parasitics = rm -f $(3)/slack-*.txt; \
+  for mode in $(4); do for corner in $(5); do \
+    VIEWS_DIR=$(VIEWS_DIR) SPEF_DIR=$(1) SDC_DIR=$(2) MODE=$$mode CORNER=$$corner OUT_DIR=$(3) \
+      $(VIEWS_CHECK_SESSION) scripts/views_check_parasitics.tcl > $(3)/parasitics_$$mode-$$corner.log 2>&1 \
+      || { grep -E '^VIEWS CHECK' $(3)/parasitics_$$mode-$$corner.log || tail -5 $(3)/parasitics_$$mode-$$corner.log; exit 1; }; \
+    grep '^measured' $(3)/parasitics_$$mode-$$corner.log; \
   done; done; \
-  tclsh scripts/views_slack_compare.tcl $(2) runs/signoff.csv $(VIEWS_SLACK_TOLERANCE)
+  tclsh scripts/views_slack_compare.tcl $(3) $(VIEWS_SIGNOFF_TABLE) runs/signoff.csv $(VIEWS_SLACK_TOLERANCE)
 
 views-check: views-check-gds views-check-macro views-check-netlist views-check-parasitics
 	@echo "every view read back"
@@ -114,16 +130,24 @@ views-check-netlist: $(VIEWS_DIR)/cdu.v $(SYNTH_NETLIST)
 	$(MAKE) --no-print-directory global-equiv GLOBAL_NETLIST_SOURCE=$(VIEWS_DIR)/cdu.v \
 	  GLOBAL_EQUIV_DIR=$(VIEWS_EQUIV_DIR)
 
-views-check-parasitics: $(VIEWS_DIR)/cdu.v $(VIEWS_SPEFS) $(VIEWS_SDCS)
+views-check-parasitics: $(VIEWS_DIR)/cdu.v $(VIEWS_SPEFS) $(VIEWS_SDCS) $(VIEWS_SIGNOFF_TABLE)
 	@mkdir -p $(VIEWS_CHECK_DIR)
-	@$(call check_parasitics,$(VIEWS_DIR),$(VIEWS_CHECK_DIR),$(VIEWS_MODES),$(VIEWS_CORNERS))
+	@$(call check_parasitics,$(VIEWS_DIR),$(VIEWS_DIR),$(VIEWS_CHECK_DIR),$(VIEWS_MODES),$(VIEWS_CORNERS))
+
+# SIGN-OFF FIGURES OF EACH MODE AND CORNER
+# runs/signoff-modes.csv is written from the report of the sign-off run that wrote
+# runs/signoff.csv, and committed with it.
+SIGNOFF_REPORT = build/signoff/cdu/report.json
+signoff-modes:
+	python3 scripts/signoff_modes.py $(SIGNOFF_REPORT) $(VIEWS_SIGNOFF_TABLE)
 
 # DAMAGED VIEWS
 # Each check gets a copy of its view with one planted fault and must refuse it: a pin label
 # moved off its pin and the scan flop's layout taken out of the layout, a pin taken out of the
 # abstract, the RX0 lanes of one functional model and one scan input of one shift model related
-# to core_clk, the port buffer of irq turned into an inverter, and the resistances of the
-# parasitics read in kilohms.
+# to core_clk, the port buffer of irq turned into an inverter, the resistances of the
+# parasitics read in kilohms, and the shift constraints at SS written as release 1.1's were, in
+# the router with both corners loaded.
 VIEWS_BAD_DIR = $(VIEWS_DIR)/bad
 
 # $(call damage,SED,FROM,TO) writes a damaged copy and fails when the damage changed nothing.
@@ -131,7 +155,8 @@ damage = sed -f $(1) $(2) > $(3) && ! cmp -s $(2) $(3) || { echo "$(1) changed n
 
 views-check-bad: $(VIEWS)
 	@rm -rf $(VIEWS_BAD_DIR)
-	@mkdir -p $(VIEWS_BAD_DIR)/gds $(VIEWS_BAD_DIR)/lef $(VIEWS_BAD_DIR)/lib $(VIEWS_BAD_DIR)/shift $(VIEWS_BAD_DIR)/parasitics
+	@mkdir -p $(VIEWS_BAD_DIR)/gds $(VIEWS_BAD_DIR)/lef $(VIEWS_BAD_DIR)/lib $(VIEWS_BAD_DIR)/shift $(VIEWS_BAD_DIR)/parasitics \
+	  $(VIEWS_BAD_DIR)/constraints
 	@for case in label cell; do \
 	  $(VIEWS_PYTHON) tests/cases/views_gds_$$case.py $(VIEWS_DIR)/cdu.gds $(VIEWS_BAD_DIR)/gds/$$case.gds || exit 1; \
 	  ! $(call check_gds,$(VIEWS_BAD_DIR)/gds/$$case.gds,$(VIEWS_BAD_DIR)/gds/$$case.log) || exit 1; \
@@ -153,9 +178,16 @@ views-check-bad: $(VIEWS)
 	$(MAKE) --no-print-directory global-equiv-differs GLOBAL_NETLIST_SOURCE=$(VIEWS_BAD_DIR)/cdu.v \
 	  GLOBAL_EQUIV_DIR=$(VIEWS_EQUIV_DIR)_bad
 	@$(call damage,tests/cases/views_spef_units.sed,$(VIEWS_DIR)/cdu_SS.spef,$(VIEWS_BAD_DIR)/parasitics/cdu_SS.spef)
-	@! ( $(call check_parasitics,$(VIEWS_BAD_DIR)/parasitics,$(VIEWS_BAD_DIR)/parasitics,func,SS) ) \
+	@! ( $(call check_parasitics,$(VIEWS_BAD_DIR)/parasitics,$(VIEWS_DIR),$(VIEWS_BAD_DIR)/parasitics,func,SS) ) \
 	  > $(VIEWS_BAD_DIR)/parasitics/check.log 2>&1
-	@grep '^FAIL worst setup' $(VIEWS_BAD_DIR)/parasitics/check.log
+	@grep '^FAIL func SS setup' $(VIEWS_BAD_DIR)/parasitics/check.log
+	@MODE=shift CORNERS="SS FF" SDC=$(VIEWS_BAD_DIR)/constraints/cdu_shift_SS.sdc VIEWS_DIR=$(VIEWS_DIR) \
+	  $(call layout_stage,flow/views_sdc.tcl,$(VIEWS_BAD_DIR)/constraints/sdc.log) > /dev/null
+	@! cmp -s $(VIEWS_DIR)/cdu_shift_SS.sdc $(VIEWS_BAD_DIR)/constraints/cdu_shift_SS.sdc \
+	  || { echo "the router's shift constraints at SS equal the hand-off ones"; exit 1; }
+	@! ( $(call check_parasitics,$(VIEWS_DIR),$(VIEWS_BAD_DIR)/constraints,$(VIEWS_BAD_DIR)/constraints,shift,SS) ) \
+	  > $(VIEWS_BAD_DIR)/constraints/check.log 2>&1
+	@grep '^FAIL shift SS hold' $(VIEWS_BAD_DIR)/constraints/check.log
 	@echo "every read-back check refused its damaged view"
 
 # PIN LIST

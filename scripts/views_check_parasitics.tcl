@@ -1,6 +1,7 @@
 source flow/settings.tcl
 set views_dir $::env(VIEWS_DIR)
 set spef_dir $::env(SPEF_DIR)
+set sdc_dir $::env(SDC_DIR)
 set mode $::env(MODE)
 set corner $::env(CORNER)
 set out_dir $::env(OUT_DIR)
@@ -26,7 +27,7 @@ foreach master [list $bank_master $queue_master] {
 source flow/lefs.tcl
 read_verilog $views_dir/cdu.v
 link_design cdu
-read_sdc $views_dir/cdu_$mode.sdc
+read_sdc $sdc_dir/cdu_${mode}_$corner.sdc
 set spef $spef_dir/cdu_$corner.spef
 read_spef $spef
 
