@@ -132,3 +132,8 @@ Not run
   report of the release 1.1 sign-off run, on the same DEF.
 * The views were not used at a real chip top, and no chip session applied the
   per-corner files as modes with one scene each.
+
+The same change was run again in the clone of release 1.1 after its sign-off,
+on the release layout: ``make views views-check views-check-bad`` on commit
+9801708 passed in 12.5 minutes with the four slack lines above, and every
+damaged view, the old single-register shift file among them, was refused.
