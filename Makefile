@@ -87,7 +87,7 @@ route: $(PNR_DIR)/6_route.odb
 # The routed layout is repaired where its extracted timing or electrical
 # limits still miss, and routed again on the changed nets. A clean layout
 # passes unchanged.
-$(PNR_DIR)/eco.sum: $(PNR_DIR)/6_route.odb $(LATE_COMMON) flow/eco.tcl FORCE
+$(PNR_DIR)/eco.sum: $(PNR_DIR)/6_route.odb $(LATE_COMMON) flow/eco.tcl flow/extraction.tcl flow/extract_def.tcl FORCE
 	$(checksums)
 
 $(PNR_DIR)/7_eco.odb: $(PNR_DIR)/eco.sum
@@ -99,7 +99,7 @@ eco: $(PNR_DIR)/7_eco.odb
 # A copy of the routed layout with a slowed setup path and two hold paths
 # without their hold buffers must come back repaired and routed clean.
 ECO_CASE_DIR = $(PNR_DIR)/eco_case
-eco-case: $(PNR_DIR)/6_route.odb flow/eco.tcl tests/cases/eco_slowed.tcl
+eco-case: $(PNR_DIR)/6_route.odb flow/eco.tcl flow/extraction.tcl tests/cases/eco_slowed.tcl
 	rm -rf $(ECO_CASE_DIR) && mkdir -p $(ECO_CASE_DIR)
 	ECO_DIR=$(ECO_CASE_DIR) $(call layout_stage,tests/cases/eco_slowed.tcl,$(ECO_CASE_DIR)/slowed.log)
 	ECO_DIR=$(ECO_CASE_DIR) $(call layout_stage,flow/eco.tcl,$(ECO_CASE_DIR)/eco.log)
@@ -118,7 +118,7 @@ eco-case-bad: $(PNR_DIR)/6_route.odb flow/eco.tcl tests/cases/eco_slowed.tcl tes
 	test ! -f $(ECO_BAD_DIR)/7_eco.odb
 
 # FILL AND FINAL DATABASE
-$(PNR_DIR)/final.sum: $(PNR_DIR)/7_eco.odb $(LATE_COMMON) flow/finish.tcl scripts/clock_report.tcl FORCE
+$(PNR_DIR)/final.sum: $(PNR_DIR)/7_eco.odb $(LATE_COMMON) flow/finish.tcl flow/extraction.tcl flow/extract_def.tcl scripts/clock_report.tcl FORCE
 	$(checksums)
 
 $(PNR_DIR)/final.def: $(PNR_DIR)/final.sum

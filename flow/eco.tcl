@@ -1,6 +1,7 @@
 source flow/settings.tcl
 source flow/checks.tcl
 source flow/tree_checks.tcl
+source flow/extraction.tcl
 
 # FILES
 # A test case gives the stage a folder of its own with a copy of the routed
@@ -47,9 +48,9 @@ proc electrical_state {} {
 # the shift scenes too.
 proc routed_state {name} {
   global eco_dir platform_dir scenes timing_report
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   set spef $eco_dir/eco_$name.spef
-  write_spef $spef
+  write_def $eco_dir/eco_$name.def
+  extract_from_def $eco_dir/eco_$name.def $spef $eco_dir/eco_${name}_extraction.log
   read_spef $spef
   set timing_report $eco_dir/eco_${name}_timing.rpt
   uplevel #0 { source scripts/timing_report.tcl }

@@ -1,6 +1,7 @@
 source flow/settings.tcl
 source flow/checks.tcl
 source flow/tree_checks.tcl
+source flow/extraction.tcl
 set stage_input $build_dir/7_eco.odb
 source flow/corners.tcl
 set ::clock_tree_built 1
@@ -42,8 +43,7 @@ write_verilog $build_dir/final.v
 # the layer table.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/final.spef
+extract_from_def $build_dir/final.def $build_dir/final.spef $build_dir/final_extraction.log
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/final.spef
 }

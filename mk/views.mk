@@ -34,7 +34,7 @@ $(VIEWS_DIR)/cdu.lef $(VIEWS_DIR)/cdu.v &: $(PNR_DIR)/final.def flow/views.tcl
 # PARASITICS
 # Extracted in OpenROAD from the final DEF with the settings of the sign-off command, so that
 # the files equal those that sign-off timed.
-$(VIEWS_SPEFS) &: $(PNR_DIR)/final.def flow/views_spef.tcl
+$(VIEWS_SPEFS) &: $(PNR_DIR)/final.def flow/views_spef.tcl flow/extraction.tcl
 	@mkdir -p $(VIEWS_DIR)
 	CORNERS="$(VIEWS_CORNERS)" VIEWS_DIR=$(VIEWS_DIR) $(VIEWS_SESSION) flow/views_spef.tcl \
 	  > $(VIEWS_DIR)/spef.log 2>&1 || { tail -5 $(VIEWS_DIR)/spef.log; false; }

@@ -69,7 +69,8 @@ if {$routed && [file exists $spef] && [file mtime $spef] >= [file mtime $databas
 } elseif {$routed} {
   if {![file exists $extracted] || $extracted_stamp ne $database_stamp} {
     file delete -force $extracted.stamp
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    source flow/extraction.tcl
+    extract_routed
     write_spef $extracted
     set stamp_file [open $extracted.stamp w]
     puts $stamp_file $database_stamp

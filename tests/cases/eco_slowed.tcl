@@ -1,6 +1,7 @@
 source flow/settings.tcl
 source flow/checks.tcl
 source flow/tree_checks.tcl
+source flow/extraction.tcl
 set case_dir $::env(ECO_DIR)
 set stage_input $build_dir/6_route.odb
 source flow/corners.tcl
@@ -11,7 +12,7 @@ set_propagated_clock [all_clocks]
 # EXTRACTION
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_routed
 write_spef $case_dir/slowed.spef
 read_spef $case_dir/slowed.spef
 
