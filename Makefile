@@ -25,7 +25,7 @@ FLOW_COMMON = flow/settings.tcl flow/checks.tcl flow/load.tcl flow/lefs.tcl flow
 FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/units.tcl flow/macros.tcl flow/pins.tcl flow/regions.tcl flow/power.tcl
 SCAN_SCRIPTS = $(wildcard flow/scan_swap.tcl flow/scan_stitch.tcl flow/scan_chains.tcl)
 
-.PHONY: all synth floorplan global place cts route eco eco-case eco-case-bad final gds shift-timing report picture ci check check-floorplan check-floorplan-bad early clean-pnr FORCE
+.PHONY: all synth floorplan global place cts route eco eco-case eco-case-bad final gds shift-timing report picture ci check check-floorplan check-floorplan-bad check-spares check-spares-bad spare-list early clean-pnr FORCE
 all: place
 
 # SYNTHESIS
@@ -47,7 +47,7 @@ $(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/floorplan.sum
 floorplan: $(PNR_DIR)/1_floorplan.odb
 
 # GLOBAL PLACEMENT
-$(PNR_DIR)/global.sum: $(PNR_DIR)/1_floorplan.odb $(FLOW_COMMON) flow/global.tcl $(SCAN_SCRIPTS) FORCE
+$(PNR_DIR)/global.sum: $(PNR_DIR)/1_floorplan.odb $(FLOW_COMMON) flow/global.tcl flow/spares.tcl flow/spare_plan.tcl $(SCAN_SCRIPTS) FORCE
 	$(checksums)
 
 $(PNR_DIR)/2_global.odb: $(PNR_DIR)/global.sum
@@ -149,10 +149,13 @@ $(PNR_DIR)/place_timing.rpt: $(PNR_DIR)/4_place.odb flow/report.tcl
 
 report: $(PNR_DIR)/place_timing.rpt
 
-# Pictures of the final layout and of its clock nets, for the records in runs/.
+# Pictures of the final layout, of its clock nets and of its spare groups, for the
+# records in runs/.
 picture: $(PNR_DIR)/final.def scripts/picture.tcl
 	DEF=$(PNR_DIR)/final.def PNG=runs/cdu-routed.png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/picture.tcl
 	VIEW=clock DEF=$(PNR_DIR)/final.def PNG=runs/cdu-clock.png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/picture.tcl
+	$(MAKE) --no-print-directory spare-list
+	$(VIEWS_PYTHON) scripts/spare_picture.py $(PNR_DIR)/final.def runs/spares-final.csv runs/cdu-spares.png $(PLATFORM_DIR)/lef
 
 # CHECKS
 # The floorplan check runs on the floorplan for utilization and on the placed
@@ -167,6 +170,34 @@ check-floorplan-bad: $(PNR_DIR)/2_global.odb
 	! STAGE=global DEF=$(PNR_DIR)/floorplan_bad.def openroad -no_splash -exit scripts/check_floorplan.tcl \
 	  > $(PNR_DIR)/floorplan_bad.log 2>&1
 	grep 'CHECK FAIL' $(PNR_DIR)/floorplan_bad.log
+
+# The spares are checked again on the final layout (on the first placement in
+# continuous integration), where the check must also refuse a copy without the
+# RX1 strip's groups and one with a floating spare input.
+SPARES_STAGE ?= final
+SPARES_DEF ?= $(PNR_DIR)/final.def
+SPARES_BAD_CASES = spares_region_removed spares_input_floating
+spares_region_removed_says = spare groups in the rx1 region|from the nearest spare group
+spares_input_floating_says = spare inputs not tied
+check-spares:
+	test -f $(SPARES_DEF) || { echo "missing $(SPARES_DEF): build it first"; false; }
+	STAGE=$(SPARES_STAGE) DEF=$(SPARES_DEF) openroad -no_splash -exit scripts/check_floorplan.tcl
+
+check-spares-bad:
+	test -f $(SPARES_DEF) || { echo "missing $(SPARES_DEF): build it first"; false; }
+	@for case in $(SPARES_BAD_CASES); do \
+	  DEF=$(SPARES_DEF) BAD_DEF=$(PNR_DIR)/$$case.def openroad -no_splash -exit tests/cases/$$case.tcl \
+	    > $(PNR_DIR)/$$case.log 2>&1 || { echo "$$case: the bad copy was not written"; exit 1; }; \
+	  if STAGE=$(SPARES_STAGE) DEF=$(PNR_DIR)/$$case.def openroad -no_splash -exit scripts/check_floorplan.tcl \
+	    > $(PNR_DIR)/$$case.check.log 2>&1; then echo "$$case: passed the check"; exit 1; fi; \
+	  grep 'CHECK FAIL' $(PNR_DIR)/$$case.check.log; \
+	done; \
+	grep -q -E '$(spares_region_removed_says)' $(PNR_DIR)/spares_region_removed.check.log && \
+	grep -q -E '$(spares_input_floating_says)' $(PNR_DIR)/spares_input_floating.check.log
+
+# The table of spare groups for metal-only fixes, in runs/.
+spare-list: $(PNR_DIR)/final.def scripts/spare_list.tcl
+	DEF=$(PNR_DIR)/final.def CSV=runs/spares-final.csv openroad -no_splash -exit scripts/spare_list.tcl
 
 early: $(PNR_DIR)/2_global.odb
 	signoff run signoff/cdu.toml --early $(PNR_DIR)/2_global.def

@@ -493,6 +493,81 @@ Northeast      core_clk, cfg_clk
 Each link port's forwarded clock pin sits at the middle of its 34 lanes.
 Signals route on M1 to M7. M8 and M9 carry only power.
 
+Spare cells
+~~~~~~~~~~~
+
+The base layers carry groups of spare cells, so that a late functional fix
+can be made in metal alone. We expect such a fix on this block to be a
+register bit or two with an enable and a synchronous clear, a few gates of
+control logic, or an inverted or buffered copy of a signal. One group holds
+one such fix:
+
+========= =========== ===== ===============================================================
+Role      Cell (LVT)  Count Use in a fix
+========= =========== ===== ===============================================================
+dff       DFFHQNx1    2     register bits, the plain flop that synthesis maps to
+aoi22     AOI22x1     2     enable of each bit: D = AOI22(en, new, en_n, QN), so QN is the bit
+oai22     OAI22x1     1     enable or clear of the other polarity
+nand2     NAND2x1     2     inverting two-input logic
+nor2      NOR2x1      2     inverting two-input logic
+and2      AND2x2      1     non-inverting two-input logic, clear of a bit
+or2       OR2x2       1     non-inverting two-input logic
+xor2      XOR2x1      1     compare or parity
+buf       BUFx2       2     buffered copy, a longer net
+inv       INVx1       2     inverted copy, the complement of an enable
+tielo     TIELOx1     2     hold every input of the group low
+tiehi     TIEHIx1     1     a constant one for a fix, output open
+========= =========== ===== ===============================================================
+
+A group is 19 cells and 2.085 um2, two rows of 4.05 um. Every input is tied
+through one of the group's tie-low cells and every output is left open. The
+spare flops are not scan flops, so a bit that a fix adds is not in a chain.
+
+A fix wires a spare into a path with two new nets, and each is driven by an
+X1 gate. At SS such a gate gives about 5.1 ps per fF (the NAND2x1 and INVx1
+tables at 20 ps input slew), and the kit's average signal wire has 0.173
+fF/um and 32.3 ohm/um. A net of length L to one X1 input (0.6 fF) then takes
+
+    t = 5.1 (0.173 L + 0.6) + 0.38 x 0.0323 x 0.173 L^2 ps.
+
+We allow each of the two nets 40 ps, about 4% of the 941 ps period, so a fix
+through one spare gate costs that gate and about 80 ps of wire. The equation
+gives 38 um for 40 ps. Routes are longer than the Manhattan distance, so the
+reach is 36 um from the centre of any function cell to the outline of the
+nearest group.
+
+The pin channels set how many groups the reach needs. A channel's cells lie
+17 to 25 um across a bank from the flank or the column beside them, so
+groups must stand every 15 um or so along the outer edges of the banks. A
+greedy cover of the placed logic, at 90% of the reach so that legalization
+and repair can move cells a little, takes 29 groups. We place 48. The other
+19 go to the regions in proportion to their placed logic, so that a fix of
+several groups' size still finds its spares within reach of most cells. The
+48 groups are 912 cells, about 2% of the function's instances and 1.6% of
+its cell area, and they raise the starting utilization from 53.1% to 53.6%.
+The run records give the measured shares.
+
+Groups are placed after global placement by a script that finds the logic
+by query. The regions are the four port quarters of the south strip (rx0,
+tx0, rx1, tx1), the AXI flank west of the bank array (axi), the central
+column between the two halves of the array (column) and the pacer band,
+which is the north band and the east flank (pacer). A cell in the array
+beside the column, such as one in a pin channel, counts with the nearer of
+the column and the flank on its side. Every region with logic gets at least
+two groups. Groups stay out of the macro halos, the pin channels with 3 um
+mouths at their open ends, and the lane areas of the four link ports (the
+capture flops, delay and port buffers and pins of an RX port, the launch
+flops, port buffers and pins of a TX port, with 1 um round them), so that
+the matched lane delays are not disturbed.
+
+The gates and tie cells are dont_touch, as are the tie nets, so no repair
+sizes, buffers or removes them. The spare flops are left free, because the
+tree builder stops on a dont_touch flop. Their clock pins are tied low, so
+neither the trees nor the scan stitch and reorder take them, and no repair
+sees a path through them. All spare cells are fixed in place once created.
+A group's cells are named ``spare_REGION_NN_ROLE_N`` (``spare_pacer_03_aoi22_1``),
+numbered in each region from south to north.
+
 Clock tree
 ----------
 

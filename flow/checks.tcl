@@ -4,13 +4,46 @@ proc fail {message} {
 }
 
 # CONSTRAINTS
+# The clock pins of the spare flops are tied low, so they are listed as
+# unclocked and passed. Every other item fails, as does a count in a heading
+# that the listed items do not match.
+proc spare_clock_pin {name} {
+  return [regexp {^spare_[a-z0-9]+_[0-9]+_dff_[0-9]+/CLK$} $name]
+}
+
+proc untimed_items {report} {
+  set counted 0
+  set items {}
+  foreach line [split $report "\n"] {
+    if {[regexp {There (is|are) ([0-9]+) } $line -> verb count]} {
+      incr counted $count
+    } elseif {[regexp {^\s+(\S+)\s*$} $line -> name]} {
+      lappend items $name
+    } elseif {[string trim $line] ne "" && ![regexp {^\[(INFO|WARNING) [A-Z]+-[0-9]+\]} $line]} {
+      puts $report
+      fail "can't read the endpoint report line '$line'"
+    }
+  }
+  if {$counted != [llength $items]} {
+    puts $report
+    fail "the endpoint report counts $counted items and lists [llength $items]"
+  }
+  return $items
+}
+
 proc check_endpoints {} {
   with_output_to_variable report {
     check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks
   }
-  puts $report
-  if {[regexp {There (is|are) [0-9]+ } $report]} {
-    fail "constraints leave endpoints or registers untimed"
+  set spares 0
+  set other {}
+  foreach name [untimed_items $report] {
+    if {[spare_clock_pin $name]} { incr spares } else { lappend other $name }
+  }
+  if {$spares} { puts "spare flop clock pins tied low, not timed: $spares" }
+  if {[llength $other]} {
+    puts $report
+    fail "constraints leave endpoints or registers untimed: [join [lrange $other 0 9] {, }]"
   }
 }
 

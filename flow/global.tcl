@@ -126,6 +126,11 @@ foreach inst $port_buffers { $inst setPlacementStatus FIRM }
 global_placement -timing_driven -density $place_density -incremental
 foreach inst $port_buffers { $inst setPlacementStatus PLACED }
 
+# SPARES
+# Spare groups go in once the logic has its place, ahead of repair and
+# legalization.
+source flow/spares.tcl
+
 # CHECKS
 check_macros
 check_supplies grid

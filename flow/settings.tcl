@@ -46,6 +46,14 @@ set supply_pin_layer M9
 set place_density 0.62
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R *_ASAP7_75t_SL}
 
+# SPARES
+# Groups of spare cells for metal-only fixes, as doc/plan.rst derives them
+set spare_groups 48
+set spare_region_least 2                 ;# groups in every region with logic
+set spare_reach 36.0                     ;# um from any function cell to a group
+set spare_cover_share 0.9                ;# of the reach, for groups placed to cover
+set spare_lane_margin 1.0                ;# um kept clear round the lane areas
+
 # REGIONS
 # Units of each part of the floorplan, by the instance name of the unit
 set south_units {u_rx0* u_rx1* u_tx0 u_tx1 queues*}

@@ -64,10 +64,11 @@ ci-equivalence:
 ci-early:
 	$(CI_SIGNOFF) --early $(PNR_DIR)/2_global.def --out $(CI_DIR)/signoff-early
 
-# FLOORPLAN AND SCAN TARGETS
+# FLOORPLAN, SCAN AND SPARE TARGETS
 ci-floorplan:
 	$(CI_MAKE) check-floorplan
 	$(CI_MAKE) check-floorplan-bad
+	$(CI_MAKE) check-spares-bad SPARES_STAGE=global SPARES_DEF=$(PNR_DIR)/2_global.def
 
 # FOUR-STATE RESET
 # The netlist is the one that the flow step placed. The broken copy must fail.

@@ -2,7 +2,7 @@
 # make signoff builds the layout from the checkout to GDS, runs the sign-off command on it and
 # then the project's own checks, and fails when any of them fails. Every check runs even when
 # an earlier one fails, so that one run lists all that is open.
-OWN_CHECKS = scan-sim reset-sim lanes clocks targets
+OWN_CHECKS = scan-sim reset-sim lanes clocks targets check-spares check-spares-bad
 
 .PHONY: signoff own-checks
 signoff: $(PNR_DIR)/final.gds

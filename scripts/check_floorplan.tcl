@@ -79,7 +79,7 @@ foreach row [$block getRows] {
   }
 }
 verdict [expr {$rows_in == 0}] "$rows_in rows in macro keep-outs"
-if {$::env(STAGE) eq "placed"} {
+if {$::env(STAGE) in {placed final}} {
   set intruders 0
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} { continue }
@@ -173,9 +173,11 @@ foreach net [$block getNets] {
   if {[$net isSpecial]} { continue }
   set wire [$net getWire]
   if {$wire eq "NULL"} { continue }
-  foreach shape [$wire getShapes] {
-    if {[$shape isVia]} { continue }
-    if {![regexp {^M[1-7]$} [[$shape getTechLayer] getName]]} { incr high_wires }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL" && [$layer getType] eq "ROUTING" && ![regexp {^M[1-7]$} [$layer getName]]} { incr high_wires }
   }
 }
 verdict [expr {$high_wires == 0}] "$high_wires signal wires above M7"
@@ -239,6 +241,165 @@ if {$::env(STAGE) ne "floorplan"} {
     puts "chains: [llength $lengths], [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops"
     verdict [expr {$spread <= 1}] "chains differ by $spread flops"
   }
+}
+
+# SPARES
+# Once placed, the spare groups must be those of the plan, inside their
+# regions and clear of the keep-outs, with every input on a tie cell of the
+# group, every output open, and no spare flop on a tree or a chain. Every
+# function cell must have a group within the reach.
+if {$::env(STAGE) ne "floorplan"} {
+  source flow/spare_plan.tcl
+  set plan [spare_floorplan]
+  set expected {}
+  foreach cells $spare_rows {
+    foreach {role cell} $cells { dict set expected $role [spare_role_master $role] }
+  }
+  set groups {}
+  set strays 0
+  foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} { continue }
+    set parts [spare_name_parts [$inst getName]]
+    if {![llength $parts]} {
+      incr strays
+      puts "  [$inst getName] is not named as a spare"
+      continue
+    }
+    lassign $parts region index role
+    dict lappend groups spare_${region}_$index $inst
+  }
+  verdict [expr {$strays == 0}] "$strays cells named spare_ outside a group"
+  verdict [expr {[dict size $groups] == $spare_groups}] "[dict size $groups] spare groups, not $spare_groups"
+
+  set bad_contents 0
+  set bad_places 0
+  set bad_inputs 0
+  set bad_outputs 0
+  set bad_flops 0
+  set region_counts {}
+  set outlines {}
+  dict for {group insts} $groups {
+    set roles [dict create]
+    foreach inst $insts {
+      lassign [spare_name_parts [$inst getName]] region index role
+      dict set roles $role [[$inst getMaster] getName]
+    }
+    if {[lsort [dict keys $roles]] ne [lsort [dict keys $expected]]} {
+      incr bad_contents
+      puts "  $group holds [lsort [dict keys $roles]]"
+    } else {
+      dict for {role master} $expected {
+        if {[dict get $roles $role] ne $master} {
+          incr bad_contents
+          puts "  ${group}_$role is [dict get $roles $role], not $master"
+        }
+      }
+    }
+
+    # Outline, region and keep-outs
+    set x1 [tcl::mathfunc::min {*}[lmap inst $insts { [$inst getBBox] xMin }]]
+    set y1 [tcl::mathfunc::min {*}[lmap inst $insts { [$inst getBBox] yMin }]]
+    set x2 [tcl::mathfunc::max {*}[lmap inst $insts { [$inst getBBox] xMax }]]
+    set y2 [tcl::mathfunc::max {*}[lmap inst $insts { [$inst getBBox] yMax }]]
+    lappend outlines [list $x1 $y1 $x2 $y2]
+    set region [lindex [spare_name_parts [[lindex $insts 0] getName]] 0]
+    dict incr region_counts $region
+    set where [spare_region $plan [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]]
+    if {$where ne $region} {
+      incr bad_places
+      puts "  $group stands in the $where region"
+    }
+    set forbidden [spare_forbidden $plan [list $x1 $y1 $x2 $y2]]
+    if {$forbidden ne ""} {
+      incr bad_places
+      puts "  $group is in a keep-out ($forbidden)"
+    }
+    foreach macro $macros {
+      foreach inst $insts {
+        if {[in_halo [$inst getBBox] $macro]} {
+          incr bad_places
+          puts "  [$inst getName] in the keep-out of [$macro getName]"
+        }
+      }
+    }
+
+    # Ties, open outputs and flops
+    foreach inst $insts {
+      lassign [spare_name_parts [$inst getName]] region index role
+      if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+        incr bad_places
+        puts "  [$inst getName] is not fixed ([$inst getPlacementStatus])"
+      }
+      foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} { continue }
+        set net [$iterm getNet]
+        set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+        if {[$iterm isInputSignal]} {
+          set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+          set tie ""
+          if {$driver ne "NULL"} { set tie [[$driver getInst] getName] }
+          if {![regexp "^${group}_tie(lo|hi)_\[0-9\]+$" $tie] || [llength [$net getBTerms]]} {
+            incr bad_inputs
+            puts "  $pin is not tied by its group"
+          }
+        } elseif {[string match tie* $role]} {
+          if {$net eq "NULL"} { continue }
+          foreach load [$net getITerms] {
+            if {![string match ${group}_* [[$load getInst] getName]]} {
+              incr bad_outputs
+              puts "  ${group}_$role drives [[$load getInst] getName]"
+            }
+          }
+        } elseif {$net ne "NULL"} {
+          incr bad_outputs
+          puts "  $pin drives [$net getName]"
+        }
+      }
+      if {[string match dff_* $role]} {
+        set clock [[$inst findITerm CLK] getNet]
+        if {$clock eq "NULL" || [$clock getSigType] eq "CLOCK" || [$clock getFirstOutput] eq "NULL" ||
+            ![string match TIELO* [[[[$clock getFirstOutput] getInst] getMaster] getName]]} {
+          incr bad_flops
+          puts "  [$inst getName] is clocked"
+        }
+        if {[regexp {^SDF} [[$inst getMaster] getName]]} {
+          incr bad_flops
+          puts "  [$inst getName] is a scan flop"
+        }
+      }
+    }
+  }
+  verdict [expr {$bad_contents == 0}] "$bad_contents spare groups or cells differ from the plan"
+  verdict [expr {$bad_places == 0}] "$bad_places spare groups or cells out of place"
+  verdict [expr {$bad_inputs == 0}] "$bad_inputs spare inputs not tied"
+  verdict [expr {$bad_outputs == 0}] "$bad_outputs spare outputs connected"
+  verdict [expr {$bad_flops == 0}] "$bad_flops spare flops on a clock or a chain"
+
+  # Regions and reach
+  set served {}
+  set worst 0
+  set worst_cell ""
+  foreach inst [function_cells] {
+    lassign [box_center [$inst getBBox]] px py
+    if {$::env(STAGE) eq "global"} { lassign [spare_legal_point $plan $px $py] px py }
+    dict set served [spare_home $plan $px $py] 1
+    set nearest {}
+    foreach outline $outlines {
+      lassign $outline x1 y1 x2 y2
+      set d [expr {max(0, $x1 - $px, $px - $x2) + max(0, $y1 - $py, $py - $y2)}]
+      if {$nearest eq "" || $d < $nearest} { set nearest $d }
+    }
+    if {$nearest eq "" || $nearest > $worst} {
+      set worst [expr {$nearest eq "" ? 1e9 : $nearest}]
+      set worst_cell [$inst getName]
+    }
+  }
+  foreach region [dict keys $served] {
+    set count [expr {[dict exists $region_counts $region] ? [dict get $region_counts $region] : 0}]
+    verdict [expr {$count >= $spare_region_least}] "$count spare groups in the $region region, under $spare_region_least"
+  }
+  puts [format "spares: %d groups, farthest function cell %.2f um from a group (%s)" [dict size $groups] [expr {$worst / double($dbu)}] $worst_cell]
+  verdict [expr {$worst <= $spare_reach * $dbu}] [format "%s is %.2f um from the nearest spare group, over %.1f um" $worst_cell [expr {$worst / double($dbu)}] $spare_reach]
 }
 
 puts "$passes passed, $failures failed"

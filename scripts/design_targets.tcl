@@ -19,7 +19,7 @@ proc verdict {ok message} {
 # Fillers, taps and end caps are physical cells only and stay out of the
 # counts. Every other instance counts, macros included.
 set physical {CORE_SPACER CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST CORE_ANTENNACELL}
-set counts [dict create instances 0 physical 0 macros 0 slvt 0 lvt 0 rvt 0]
+set counts [dict create instances 0 physical 0 macros 0 spares 0 slvt 0 lvt 0 rvt 0]
 set banks 0
 set queues 0
 set area 0.0
@@ -31,6 +31,7 @@ foreach inst [$block getInsts] {
     continue
   }
   dict incr counts instances
+  if {[string match spare_* [$inst getName]]} { dict incr counts spares }
   set name [$master getName]
   if {[$master isBlock]} {
     dict incr counts macros
@@ -63,13 +64,25 @@ if {$::env(STAGE) eq "floorplan"} {
   verdict [expr {abs($utilization - $floorplan_utilization) <= $utilization_tolerance}] \
     [format "utilization at the floorplan: %.2f%%, target %.0f%% within %.1f points" \
       [expr {100 * $utilization}] [expr {100 * $floorplan_utilization}] [expr {100 * $utilization_tolerance}]]
+
+  # The spares go in after global placement, so their share is added here.
+  source flow/spare_plan.tcl
+  set group_area 0.0
+  foreach cells $spare_rows {
+    foreach {role cell} $cells {
+      set spare [[ord::get_db] findMaster [spare_role_master $role]]
+      set group_area [expr {$group_area + [$spare getWidth] * double([$spare getHeight]) / $dbu / $dbu}]
+    }
+  }
+  puts [format "utilization with the %d spare groups: %.2f%%" $spare_groups [expr {100 * ($area + $spare_groups * $group_area) / $core_area}]]
 } else {
   set share [expr {double([dict get $counts slvt]) / [dict get $counts instances]}]
   verdict [expr {$share <= $slvt_share_limit}] \
     [format "SLVT share: %.1f%% of %d instances, limit %g%%" [expr {100 * $share}] [dict get $counts instances] [expr {100 * $slvt_share_limit}]]
   lassign $bank_range fewest most
   verdict [expr {$banks >= $fewest && $banks <= $most && $queues == $queue_macros}] \
-    [format "cells as placed: %d instances, %d of them macros (%d banks, %d queues)" \
-      [dict get $counts instances] [dict get $counts macros] $banks $queues]
+    [format "cells as placed: %d instances, %d of them macros (%d banks, %d queues), %d function cells and %d spares" \
+      [dict get $counts instances] [dict get $counts macros] $banks $queues \
+      [expr {[dict get $counts instances] - [dict get $counts spares]}] [dict get $counts spares]]
 }
 exit [expr {$failures > 0}]
