@@ -258,8 +258,21 @@ corners, and scan_in hold at SS read 19 ps better on them than at sign-off
 (runs/views-3.rst).
 
 The files are written in OpenROAD from the final DEF. The router's timer
-puts the mean arrival of scan_clk at SS 18.8 ps later, nearest the clock pin
+puts the mean arrival of scan_clk at SS 8.6 ps later, nearest the clock pin
 of a register file, which sign-off does not choose.
+
+The kit's clock gate (ICGx2_ASAP7_75t_L, 16 of them in front of the pacer's
+pending flags) must be read with a changed Liberty in OpenSTA and OpenROAD.
+Its only rising arc from CLK to GCLK has no condition, and the timer disables
+such a default arc whenever one of the cell's conditional arcs is enabled. In
+shift mode scan_en holds SE high, so scan_clk's rising edge stops at every
+gate and the 2,048 pending flags are left untimed. The views' sessions read
+copies of the sequential libraries in which the falling arc with the
+condition ``(ENA) + (!ENA * SE)`` has none (flow/views_libs.tcl), as the
+libraries that sign-off times with do. A chip session that reads the shift
+views must do the same, or its shift references and slacks will differ from
+the block's (runs/views-4.rst). The functional mode is not affected, because
+there neither condition of the gate is known to hold.
 
 The checks are these:
 
@@ -323,11 +336,10 @@ Known limits
   mode. Only the ends of the chains and the outputs are timed as the block
   times them. The models' area is the block's cell area, and the die size is
   the abstract's.
-* The functional constraint files name the same reference registers as
-  sign-off. The shift files name other TX lane registers
-  (``u_tx0.lane_data[19]`` at SS against ``u_tx1.lane_data[3]``, and
-  ``u_tx1.lane_data[18]`` at FF against ``u_tx0.lane_data[2]``), and shift
-  hold reads 1.4 ps lower on them than at sign-off at both corners
-  (runs/views-3.rst).
+* Every constraint file names the same reference register as sign-off,
+  and the views read the same worst setup and hold as sign-off at each mode
+  and corner (runs/views-4.rst). The runner-up register lies 5 fs further
+  from the mean at SS and 2 fs at FF, so a later layout can swap them, which
+  moves the port delays by a few femtoseconds.
 * signoff/pending is empty at release 1.1. What the block still leaves open
   is listed in the README.

@@ -8,16 +8,8 @@ set views_dir $::env(VIEWS_DIR)
 # Each corner's view is written in a session of its own. With both corners
 # loaded, the fast view would take the slow corner's clock-to-output and hide
 # hold misses at the chip level.
-set vt_names {L LVT R RVT SL SLVT}
-foreach flavor $flavors {
-  set vt [dict get $vt_names $flavor]
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*]] 0]
-  }
-}
-foreach master [list $bank_master $queue_master] {
-  read_liberty $lib_dir/$master.lib
-}
+source flow/views_libs.tcl
+read_view_libraries $corner
 
 # DESIGN AND CONSTRAINTS
 # The hand-off constraints of the mode and corner are read from a copy without

@@ -13,17 +13,9 @@ set sdc_out $::env(SDC)
 # writes such a file on purpose.
 set scenes [lmap corner $corners { dict get {SS slow FF fast} $corner }]
 define_corners {*}$scenes
-set vt_names {L LVT R RVT SL SLVT}
+source flow/views_libs.tcl
 foreach corner $corners scene $scenes {
-  foreach flavor $flavors {
-    set vt [dict get $vt_names $flavor]
-    foreach group {AO INVBUF OA SIMPLE SEQ} {
-      read_liberty -corner $scene [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*]] 0]
-    }
-  }
-  foreach master [list $bank_master $queue_master] {
-    read_liberty -corner $scene $lib_dir/$master.lib
-  }
+  read_view_libraries $corner $scene
 }
 
 # LAYOUT
@@ -42,6 +34,14 @@ set ::clock_tree_built 1
 set sdc_file constraints/$mode.sdc
 source flow/timing.tcl
 set_propagated_clock [all_clocks]
+
+# UNTIMED ENDPOINTS
+# Sign-off clocks every register in both modes. A register that misses its
+# clock edge here is left out of the mean arrival as well, so the port delays
+# would count from another register than sign-off's.
+source flow/tree_checks.tcl
+check_endpoints_after_tree
+
 write_sdc -digits 6 $sdc_out.raw
 
 # With both corners loaded, the writer names the slow library of the

@@ -43,9 +43,9 @@ $(VIEWS_SPEFS) &: $(PNR_DIR)/final.def flow/views_spef.tcl flow/extraction.tcl
 # Each mode and corner is written in a session with that corner alone, because the port delays
 # count from the register nearest the mean clock arrival, which differs between the corners.
 # The sessions run in OpenROAD from the final DEF, because the router's timer puts the mean
-# arrival of scan_clk at SS 18.8 ps later, nearest a register file's clock pin, and its
+# arrival of scan_clk at SS 8.6 ps later, nearest a register file's clock pin, and its
 # constraints then read scan_in hold 19 ps better than sign-off does.
-VIEWS_SDC_INPUTS = constraints/common.sdc $(PNR_DIR)/final.def flow/views_sdc.tcl
+VIEWS_SDC_INPUTS = constraints/common.sdc $(PNR_DIR)/final.def flow/views_sdc.tcl flow/views_libs.tcl flow/checks.tcl flow/tree_checks.tcl
 
 # $(call write_sdc,MODE,CORNERS,FILE,LOG) writes one mode's constraints as read on the layout.
 write_sdc = MODE=$(1) CORNERS="$(2)" SDC=$(3) VIEWS_DIR=$(VIEWS_DIR) $(VIEWS_SESSION) flow/views_sdc.tcl \
@@ -67,10 +67,10 @@ $(VIEWS_MODEL_SDC)/%.sdc: $(VIEWS_DIR)/%.sdc
 	sed '/^ *set_driving_cell/d' $< > $@
 	! grep -l 'set_driving_cell' $@
 
-$(VIEWS_FUNC_LIBS): $(VIEWS_DIR)/cdu_%.lib: $(VIEWS_DIR)/cdu_%.spef $(VIEWS_MODEL_SDC)/cdu_func_%.sdc $(PNR_DIR)/final.def flow/views_model.tcl
+$(VIEWS_FUNC_LIBS): $(VIEWS_DIR)/cdu_%.lib: $(VIEWS_DIR)/cdu_%.spef $(VIEWS_MODEL_SDC)/cdu_func_%.sdc $(PNR_DIR)/final.def flow/views_model.tcl flow/views_libs.tcl
 	MODE=func CORNER=$* VIEWS_DIR=$(VIEWS_DIR) $(call layout_stage,flow/views_model.tcl,$(VIEWS_DIR)/model_$*.log)
 
-$(VIEWS_SHIFT_LIBS): $(VIEWS_DIR)/cdu_shift_%.lib: $(VIEWS_DIR)/cdu_%.spef $(VIEWS_MODEL_SDC)/cdu_shift_%.sdc $(PNR_DIR)/final.def flow/views_model.tcl
+$(VIEWS_SHIFT_LIBS): $(VIEWS_DIR)/cdu_shift_%.lib: $(VIEWS_DIR)/cdu_%.spef $(VIEWS_MODEL_SDC)/cdu_shift_%.sdc $(PNR_DIR)/final.def flow/views_model.tcl flow/views_libs.tcl
 	MODE=shift CORNER=$* VIEWS_DIR=$(VIEWS_DIR) $(call layout_stage,flow/views_model.tcl,$(VIEWS_DIR)/model_shift_$*.log)
 
 # READ-BACK CHECKS

@@ -38,4 +38,5 @@ verif-2          RTL, no netlist     bench, mutants  \-    \-     \-    \-      
 signoff-4        test nets repaired  sign-off (PASS) +26.0 0      +7.7  0        0   6,439      e7ed329
 release-1.1      test nets repaired  release         +26.0 0      +7.7  0        0   6,439      954c086
 views-3          test nets repaired  views           +18.5 0      +8.9  \-       0   \-         2bc2b73
+views-4          test nets repaired  views           +18.5 0      +8.9  \-       0   \-         a94a020
 ================ =================== =============== ===== ====== ===== ======== === ========== =======

@@ -12,16 +12,8 @@ proc fail {message} {
 }
 
 # LIBRARIES OF ONE CORNER
-set vt_names {L LVT R RVT SL SLVT}
-foreach flavor $flavors {
-  set vt [dict get $vt_names $flavor]
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*]] 0]
-  }
-}
-foreach master [list $bank_master $queue_master] {
-  read_liberty $lib_dir/$master.lib
-}
+source flow/views_libs.tcl
+read_view_libraries $corner
 
 # HAND-OFF NETLIST, CONSTRAINTS AND PARASITICS
 source flow/lefs.tcl
