@@ -578,6 +578,15 @@ budget is 350 ps of insertion from the pin and 80 ps of skew over every sink,
 the 40 macro clock pins included, which are balanced with the registers from
 the start.
 
+The trunk's rule on ASAP7 is 0.16 um wide on M6 and M7 with double spacing,
+because the kit's width table has no width between the least (0.032 um) and
+five times it. It holds from the root buffer to the first branch of the
+tree. The branches route with the default rule, since the wide rule on every
+upper net made the router take the branch nets two to three times their
+length round the supply straps. Sign-off reads the layout from its DEF,
+whose reader drops the rule's width, so it times the trunk at the least
+width, and the flow extracts the routed layout the same way.
+
 The TX leaf of each port is one buffer driving the 34 lane flops, the phase
 register and the divider. The forwarded clock leaves at that leaf's insertion
 plus the divider's clock-to-output and the output buffer (about 90 ps in LVT

@@ -323,26 +323,34 @@ detailed_placement
 foreach inst $hand_buffers { set_dont_touch [get_cells [$inst getName]] }
 
 # CORE TRUNK
-# The core tree's nets above its leaves carry the clock from the northeast
-# corner over the bank array, on M6 and M7 like every tree's upper nets. They
-# take double spacing and wide metal, which cuts their resistance and
+# The trunk carries core_clk from the root mux in the northeast corner to the
+# first branch of the tree, near the centre of the bank array, on M6 and M7.
+# It takes double spacing and wide metal, which cuts its resistance and
 # coupling. ASAP7's width table has no width between the least and five
 # times it on these layers (0.032, then 0.16 um), so the trunk takes 0.16 um,
 # since the router would write a width off the table back to the least one.
+# The branches keep the default rule: with the wide rule on every net above
+# the leaves, the router took the branch nets two to three times their
+# length round the supply straps, and the core tree reached 401 ps of
+# insertion and 122 ps of skew at SS.
 create_ndr -name clock_trunk -width {M6:M7 0.16} -spacing *2
+set root_loads [lmap iterm [[$block findNet core_clock] getITerms] {
+  if {[$iterm isInputSignal]} { $iterm getInst } else { continue }
+}]
+if {[llength $root_loads] != 1 || ![string match clkbuf_* [[lindex $root_loads 0] getName]]} {
+  fail "core_clock does not end on one root buffer"
+}
 set trunk_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} { continue }
-  if {![string match *core_clock* [$net getName]]} { continue }
-  set feeds_sinks 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && ![string match clkbuf_* [[$iterm getInst] getName]]} { set feeds_sinks 1 }
-  }
-  if {$feeds_sinks} { continue }
+set net [[[lindex $root_loads 0] findITerm Y] getNet]
+while {1} {
+  set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { $iterm getInst } else { continue } }]
+  if {[llength $loads] != 1 || ![string match clkbuf_* [[lindex $loads 0] getName]]} { break }
   lappend trunk_nets [$net getName]
   assign_ndr -ndr clock_trunk -net [$net getName]
+  set net [[[lindex $loads 0] findITerm Y] getNet]
 }
-puts "core trunk: [llength $trunk_nets] nets"
+if {![llength $trunk_nets]} { fail "the core tree branches at its root buffer, so it has no trunk" }
+puts "core trunk: [join $trunk_nets {, }]"
 
 # SCAN CHAIN ORDER
 source flow/scan_reorder.tcl
