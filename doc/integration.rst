@@ -318,6 +318,49 @@ cdu_func_SS.sdc and cdu_func_FF.sdc (the FIFO crossings, the reset bounds
 and the register-file derates) name the block's cells and must be applied
 under the same instance path.
 
+Spare cells
+-----------
+
+The base layers hold 48 groups of spare cells for metal-only fixes, each
+group two rows of 19 cells (doc/plan.rst, Spare cells). The groups stand in
+every region of the floorplan in proportion to its logic, and so that every
+function cell has a group within 36 um of it. runs/spares-final.csv lists
+each group's region and outline, written by ``make spare-list`` from the
+final layout.
+
+====== ========================================================= ======
+Region Where                                                     Groups
+====== ========================================================= ======
+rx0    south strip, first quarter, beside the RX0 capture area   4
+tx0    south strip, second quarter, beside the TX0 queue pair    3
+rx1    south strip, third quarter, beside the RX1 capture area   5
+tx1    south strip, fourth quarter, beside the TX1 queue pair    4
+axi    west flank, west of the bank array                        7
+column central column of the bank array                          15
+pacer  north band and east flank                                 10
+====== ========================================================= ======
+
+A cell is named ``spare_REGION_NN_ROLE_N``, for example
+``spare_column_07_aoi22_1``. Each group holds two DFFHQNx1 (dff_0, dff_1),
+two AOI22x1, one OAI22x1, two NAND2x1, two NOR2x1, one AND2x2, one OR2x2, one
+XOR2x1, two BUFx2, two INVx1, two TIELOx1 and one TIEHIx1, all LVT. Every
+input is on the net ``spare_REGION_NN_tielo_0_net`` or ``..._tielo_1_net``,
+and every output is open, the tie-high cell's too. The clock pins of the
+flops are tied low, and the flops are in no scan chain. Gates, tie cells and
+tie nets are dont_touch, and every spare cell is fixed in place.
+
+A metal-only fix on this block keeps the base layers: the same cells in the
+same places and orientations, fill included, and with them everything drawn
+inside the cells (the active, gate and local interconnect layers, V0 and
+M1). These are what the sign-off command compares under ``[frozen]`` with
+``keep = ["base_layers"]`` against the release 1.2 database as its start.
+The fix may change the signal wiring on M2 to M7 and the vias V1 to V6,
+which reach the cells' M1 pins. The supply grid (the M1 and M2 rails, the
+straps on M5 to M9, the register files' straps and their vias) stays as it
+is. To use a spare, the fix takes its inputs off the tie net, wires its
+inputs and output to the function's nets, and routes the changed nets
+again. A bit kept in a spare flop is not scanned.
+
 Known limits
 ------------
 
