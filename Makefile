@@ -66,7 +66,7 @@ place: $(PNR_DIR)/4_place.odb
 
 # CLOCK TREE
 LATE_COMMON = $(FLOW_COMMON) flow/corners.tcl flow/tree_checks.tcl scripts/timing_report.tcl $(wildcard tools/hold_repair.tcl)
-$(PNR_DIR)/cts.sum: $(PNR_DIR)/4_place.odb $(LATE_COMMON) flow/cts.tcl flow/scan_reorder.tcl flow/scan_chains.tcl scripts/clock_report.tcl $(wildcard tools/clock_tree.tcl) FORCE
+$(PNR_DIR)/cts.sum: $(PNR_DIR)/4_place.odb $(LATE_COMMON) flow/cts.tcl flow/hold_trim.tcl flow/scan_reorder.tcl flow/scan_chains.tcl scripts/clock_report.tcl $(wildcard tools/clock_tree.tcl) FORCE
 	$(checksums)
 
 $(PNR_DIR)/5_cts.odb: $(PNR_DIR)/cts.sum

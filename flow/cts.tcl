@@ -385,6 +385,14 @@ report_worst_slack -min
 set hold_margin 10
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+
+# Each hold fix pads its end by at least the hold time of the pin, which
+# left the register file inputs (50 ps) 25 to 100 ps past the margin. The
+# buffers that no end needs are taken out again. The ends keep 10 ps over
+# the margin, for the step to global routes, where the repair would pad
+# every end that falls under the margin by that hold time again.
+source flow/hold_trim.tcl
+trim_hold_buffers [expr {$hold_margin + 10}]
 detailed_placement
 check_placement -verbose
 global_connect

@@ -39,4 +39,5 @@ signoff-4        test nets repaired  sign-off (PASS) +26.0 0      +7.7  0       
 release-1.1      test nets repaired  release         +26.0 0      +7.7  0        0   6,439      954c086
 views-3          test nets repaired  views           +18.5 0      +8.9  \-       0   \-         2bc2b73
 views-4          test nets repaired  views           +18.5 0      +8.9  \-       0   \-         a94a020
+hold-tree-2      test nets repaired  ECO             +30.8 0      +7.2  0        0   6,722      31b2a01
 ================ =================== =============== ===== ====== ===== ======== === ========== =======
