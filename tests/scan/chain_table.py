@@ -7,6 +7,7 @@ CHAIN_COUNT = 32
 SCAN_CELL = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_\w+$")
 PLAIN_SEQUENTIAL = re.compile(r"^(DFF|DHL|DLL)\w*_ASAP7_75t_\w+$")
 KEPT_CELL = re.compile(r"^DFFASRHQNx1_ASAP7_75t_\w+$")
+SPARE_FLOP = re.compile(r"^spare_[a-z0-9]+_\d+_dff_\d+$")
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|[\w$]+)\s*\(", re.MULTILINE)
 
 
@@ -93,11 +94,14 @@ def main():
     scan_flops = {name for name, cell in cells.items() if SCAN_CELL.match(cell)}
     lockups = set()
     kept = []
+    spares = []
     for name, cell in sorted(cells.items()):
         if not PLAIN_SEQUENTIAL.match(cell):
             continue
         if KEPT_CELL.match(cell):
             kept.append(name)
+        elif SPARE_FLOP.match(name) and cell.startswith("DFFHQN"):
+            spares.append(name)
         elif not cell.startswith(("DLL", "DHL")):
             faults.append(f"{name} ({cell}) is not a scan flop")
         else:
@@ -134,7 +138,7 @@ def main():
         faults.append(f"chain lengths {min(lengths)} to {max(lengths)} differ by more than one")
 
     print(f"scan flops {len(scan_flops)}, on chains {len(seen)}, lockups {len(lockups)}, "
-          f"kept {len(kept)}")
+          f"kept {len(kept)}, spare flops off the chains {len(spares)}")
     if lengths:
         print(f"chains {len(chains)}, lengths {min(lengths)} to {max(lengths)}")
     for name in kept:
