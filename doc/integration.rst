@@ -8,8 +8,8 @@ tell the chip's integration team what the block expects at its pins and what
 it hands over. The pins and their places are listed in doc/pins.rst, their
 function in doc/interface.rst.
 
-The figures are those of release 1.1, the layout of commit 954c086
-(runs/release-1.1.rst). The record or measurement that made a figure is given
+The figures are those of release 1.2, the layout of commit a4f4c38
+(runs/release-1.2.rst). The record or measurement that made a figure is given
 in brackets (runs/NAME.rst) or named in the table.
 
 Clocks
@@ -65,12 +65,12 @@ extracted layout.
 ================================ ================== ================== ====================
 Clock pin, sinks                 SS insertion, skew FF insertion, skew Source
 ================================ ================== ================== ====================
-core_clk, 4,865 sinks (40 macro) 322.5, 51.8        197.3, 34.3        make clocks
-cfg_clk, 842 sinks               254.8, 4.0         161.0, 3.3         make clocks
-rx0_clk, 68 capture flops        135.4, 2.5         76.0, 2.8          make clocks
-rx1_clk, 68 capture flops        136.0, 2.0         76.2, 2.1          make clocks
-tx0_clk at its pin               399.8              235.9              make clocks
-tx1_clk at its pin               396.8              233.6              make clocks
+core_clk, 4,865 sinks (40 macro) 322.2, 56.0        198.7, 34.2        make clocks
+cfg_clk, 842 sinks               251.3, 4.5         158.1, 4.5         make clocks
+rx0_clk, 68 capture flops        132.8, 2.3         74.9, 2.8          make clocks
+rx1_clk, 68 capture flops        134.5, 2.6         75.9, 2.4          make clocks
+tx0_clk at its pin               392.5              231.1              make clocks
+tx1_clk at its pin               386.8              226.4              make clocks
 ================================ ================== ================== ====================
 
 Insertion is the latest arrival at a sink, in ps, and skew the spread over the
@@ -131,10 +131,10 @@ slack of every lane at both corners. Its summary [lanes-final]:
 ==== ================= ================= ================ ===============
 Port SS skew (ps)      FF skew (ps)      Worst setup (ps) Worst hold (ps)
 ==== ================= ================= ================ ===============
-rx0  -59.3 to -29.5    -33.0 to -18.4    146.3            106.4
-rx1  -59.4 to -28.9    -32.9 to -18.5    145.5            106.4
-tx0  -11.2 to -3.6     -4.9 to -1.1      16.1             43.4
-tx1  -7.3 to -0.8      -3.3 to -0.4      13.3             47.5
+rx0  -56.8 to -27.8    -31.9 to -17.4    144.9            108.6
+rx1  -58.0 to -26.5    -32.7 to -17.1    143.3            107.4
+tx0  -6.3 to 0.0       -2.7 to 0.2       12.6             48.3
+tx1  -7.5 to -0.5      -3.4 to -0.1      12.9             47.1
 ==== ================= ================= ================ ===============
 
 RX skew is the data path minus the clock path from the pins to the capture
@@ -156,8 +156,8 @@ AXI4-Lite and interrupt
 The AXI4-Lite slave and irq run on cfg_clk, with their pins on the west edge
 (irq on the north edge). The block was closed with an input delay of 850 ps
 and an output delay of 940 ps (0 ps for hold) against cfg_clk, counted from
-the mean arrival of cfg_clk at the block's registers, which is 232.9 ps from
-the pin at SS [signoff-4]. The timing models relate every AXI-Lite pin to
+the mean arrival of cfg_clk at the block's registers, which is 229.1 ps from
+the pin at SS [release-1.2]. The timing models relate every AXI-Lite pin to
 cfg_clk alone. The inputs that the register map ignores (address bits 1:0,
 wdata[31:24], wstrb[3]) and the constant responses bresp and rresp have no
 arcs.
@@ -202,8 +202,8 @@ VDD and VSS are the block's supply pins, each 18 straps of 1.6 um on M9
 running from south to north over the core. M8 straps lie under them inside
 the block. The block was signed off with a static drop of at most 2% of the
 supply on each rail, measured from its M9 pins with every strap fed along its
-whole length. It reached 1.39% (9.71 mV) at a workload power of 177.0 mW
-[signoff-4]. Both figures are estimates, because they rest on the register
+whole length. It reached 1.62% (11.35 mV, on VDD) at a workload power of
+177.0 mW [release-1.2]. Both figures are estimates, because they rest on the register
 files' typical-only views and the stated macro powers.
 
 The drops of the two levels add. The chip must deliver the supply to the
@@ -305,11 +305,11 @@ The checks are these:
   come from the same run.
 
 In shift mode the block counts the tester's delays from the mean arrival of
-scan_clk at its registers, which is 412.3 ps from the pin at SS and 242.5 ps
-at FF [signoff-4]. The shift models relate scan_in to the scan_clk pin, so
+scan_clk at its registers, which is 407.7 ps from the pin at SS and 236.9 ps
+at FF [release-1.2]. The shift models relate scan_in to the scan_clk pin, so
 their hold time at a scan_in pin includes the tree. By the models, a scan
-input must stay valid for up to 316.2 ps at SS (188.2 ps at FF) after the
-scan_clk edge at the block's pin [release-1.1]. A tester that changes the inputs 5 ns
+input must stay valid for up to 325.8 ps at SS (185.9 ps at FF) after the
+scan_clk edge at the block's pin [release-1.2]. A tester that changes the inputs 5 ns
 after the edge meets this by a wide margin.
 
 For flat timing at the chip, read cdu.v, link the chip, and read each
@@ -384,5 +384,5 @@ Known limits
   and corner (runs/views-4.rst). The runner-up register lies 5 fs further
   from the mean at SS and 2 fs at FF, so a later layout can swap them, which
   moves the port delays by a few femtoseconds.
-* signoff/pending is empty at release 1.1. What the block still leaves open
+* signoff/pending is empty at release 1.2. What the block still leaves open
   is listed in the README.

@@ -40,4 +40,6 @@ release-1.1      test nets repaired  release         +26.0 0      +7.7  0       
 views-3          test nets repaired  views           +18.5 0      +8.9  \-       0   \-         2bc2b73
 views-4          test nets repaired  views           +18.5 0      +8.9  \-       0   \-         a94a020
 hold-tree-2      test nets repaired  ECO             +30.8 0      +7.2  0        0   6,722      31b2a01
+spares-1         48 spare groups     sign-off (PASS) +31.4 0      +7.3  0        0   6,574      97dcf40
+release-1.2      48 spare groups     release         +31.4 0      +7.3  0        0   6,574      a4f4c38
 ================ =================== =============== ===== ====== ===== ======== === ========== =======
