@@ -93,6 +93,11 @@ Every RX lane lies inside the design window of -110 to +80 ps with setup and
 hold within 40.2 ps of each other at SS, and every TX lane inside +/-80 ps
 with at least 12.6 ps of setup and 31.0 ps of hold in both modes.
 
+Continuous integration (``bash .ci/run`` in a fresh clone with an empty
+HOME) passed all 8 steps on commit 6d88a70, whose code equals a4f4c38's, in
+12 minutes. Release 1.1 still builds from its tag: ``make gds`` at eight
+threads in a clone of ``v1.1`` gave its final.def (SHA-256 7b8b19dd...).
+
 Not run
 -------
 
