@@ -16,6 +16,6 @@ $(ECO_SRC)/design.json: $(ECO_DIR)/src.sum
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
 	cp -r $(ECO_COPIED) $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
-	python3 scripts/eco_design.py design.json $(ECO_SRC) $@
+	python3 scripts/eco_design.py $(ECO_SRC)/design.json $(ECO_SRC) $@
 
 eco-src: $(ECO_SRC)/design.json
