@@ -9,7 +9,7 @@ ECO_PATCHES = $(wildcard eco/rtl.patch eco/bench.patch eco/checks.patch)
 ECO_SOURCES = $(shell git ls-files $(ECO_COPIED) 2>/dev/null || find $(ECO_COPIED) -type f)
 
 .PHONY: eco-src
-$(ECO_DIR)/src.sum: $(ECO_SOURCES) $(ECO_PATCHES) scripts/eco_design.py FORCE
+$(ECO_DIR)/src.sum: $(ECO_SOURCES) $(ECO_PATCHES) scripts/eco_design.py mk/eco.mk FORCE
 	$(checksums)
 
 $(ECO_SRC)/design.json: $(ECO_DIR)/src.sum
