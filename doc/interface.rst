@@ -98,8 +98,8 @@ Registers
 ====== ============= ====== ========== ========================================================================
 Offset Name          Access Reset      Fields
 ====== ============= ====== ========== ========================================================================
-0x000  ID            RO     0x43445501 block identifier and version
-0x004  CTRL          RW     0x00000000 [11:0] SRC_ID, the source field of every emitted cell
+0x000  ID            RO     0x43445501 block identifier and version; 0x43445502 in revision 2
+0x004  CTRL          RW     0x00000000 [11:0] SRC_ID, the source field of every emitted cell; [12] EMIT_HOLD (revision 2)
 0x008  STATUS        RO     \-         [0] core_ready
 0x00C  IRQ_STATUS    RW1C   0x00000000 [0] CRC error, [1] RX drop, [2] malformed or out of range, [3] saturated
 0x010  IRQ_ENABLE    RW     0x00000000 [3:0] enables of the IRQ_STATUS bits
@@ -125,6 +125,9 @@ Counters are 32 bits, count core-clock events, wrap at 2^32, and are cleared
 by the core reset, not by cfg_rst_n. Each IRQ_STATUS bit is set by the event
 that counts in its counter, and irq is high while any IRQ_STATUS bit and its
 enable are both set. IRQ_STATUS is cleared by the core reset and by writing 1.
+
+CTRL[12] exists from revision 2 on. In revision 1 it reads 0 and ignores
+writes. It is written with byte lane 1, together with SRC_ID[11:8].
 
 Profile n applies to destinations with dest[10:6] = n. A cell's drop count
 (see the specification) adds to RXn_DROPS when the cell reaches the merge
@@ -153,7 +156,80 @@ Request and grant both waiting                   one kind per pick, alternating 
                                                  when no request waits and the other way round
 Count would pass 1023                            held at 1023, SATURATED counts, the excess is lost
 Both TX queues hold a cell                       alternating, request first after core reset
+EMIT_HOLD write while operations are in flight   operations picked up to cycle -2 keep their slots and emit
+(revision 2)                                     up to cycle 3; later ones emit nothing (Emission hold)
+EMIT_HOLD set while a queue is full              nothing more is emitted to any port; the full queue drains
+(revision 2)                                     and its port sends idles once both its queues are empty
+EMIT_HOLD cleared while a queue is full          the other port resumes from cycle 4; the full queue's port
+(revision 2)                                     resumes once a slot is free in both its queues
+Fused operation while EMIT_HOLD is 1             the arrival's increments are added and written back, the
+(revision 2)                                     flag is set again, and nothing is emitted
+CTRL write of byte lane 1 while traffic runs     SRC_ID[11:8] and EMIT_HOLD change at the same edge; a cell
+(revision 2)                                     written to its queue in cycle 0 or later carries the new
+                                                 SRC_ID
+Core reset or cfg reset while EMIT_HOLD is 1     core reset: the bit stays and nothing is emitted after the
+(revision 2)                                     bank clear; cfg reset: the bit clears and emissions resume
 ================================================ ==============================================================
+
+Emission hold (revision 2)
+--------------------------
+
+While CTRL.EMIT_HOLD is 1, the slot reservation of the pacer sees no free
+slot in any queue, so every pacing operation behaves as it does with a full
+queue. It emits nothing, keeps the counts, refills the bucket, writes
+last_time, and its write-back sets the flag again. Picks, fusions, steals and
+refreshes go on as usual. Arrivals are still accepted, counted in RXn_CELLS
+and added to the counts, and a count that would pass 1023 is held there and
+counted in SATURATED. Cells already in the output queues still leave, so
+each TX port sends idles once its queues are empty.
+
+The bit is a cfg_clk register that the pacer reads directly at S1, since
+cfg_clk and core_clk are synchronous with aligned rising edges. A write
+changes it at the cfg_clk edge at which s_axi_bvalid rises. We count core
+cycles from that edge: cycle 0 is the core cycle that it starts. A pacing
+operation sees the new value when its S1 is in cycle 0 or later, that is,
+when it was picked (S0) in cycle -1 or later. Its emission, the write of the
+merged cell into its queue, is at S5, five cycles after S0.
+
+================================================ ===================== =============
+Event                                            Operation picked (S0) Emission (S5)
+================================================ ===================== =============
+Last operation that emits after a write of 1     cycle -2              cycle 3
+First operation held after a write of 1          cycle -1              none
+First operation that can emit after a write of 0 cycle -1              cycle 4
+================================================ ===================== =============
+
+So no merged cell enters a queue later than 3 cycles after the response of
+the write that sets the bit, and none earlier than 4 cycles after the
+response of the write that clears it. These are exact. The testbench checks
+them by holding every TX cell of its hold run to the reference model, in
+order and cycle, with the model told the bit at these cycles. A model that
+takes either change one cycle early or late gives different cells and fails
+the run. At the pins the first cell after a clearing write left in cycle 7
+in the testbench's runs, with the queues empty. The testbench requires no cell
+at the pins before cycle 5 and the first one within the latency bound of 24
+cycles.
+
+Buckets keep refilling during a hold, so when the bit is cleared each
+destination may emit up to its profile's ceiling at once. The TX ports still
+drain one cell per two core cycles each, and the queues then fill and hold
+the pacer back as usual.
+
+What a reset of one domain alone does while the bit is 1:
+
+* core_rst_n: the bit stays 1, since CTRL runs on through a core reset. The
+  banks are cleared, the credits they held are lost as in any core reset, and
+  the block then accepts and accumulates arrivals but emits nothing until the
+  bit is written 0.
+* cfg_rst_n: the bit returns to 0 at the third rising cfg_clk edge after the
+  pin falls, where the reset reaches the registers, and emissions resume as
+  after a clearing write whose response rose at that edge. The same edge
+  returns SRC_ID and the profiles to their reset values. A cell written to
+  its queue in cycle 0 or later carries SRC_ID 0, and an operation whose S2
+  is in cycle 0 or later refills at the reset profile. The reset's assertion
+  passes through the plain stages of the reset synchronizer, so the bit
+  changes only on a cfg_clk edge.
+* rx0_rst_n and rx1_rst_n: no effect on the bit.
 
 Resets
 ------
@@ -162,10 +238,11 @@ Resets
 Reset alone Stops and clears                                       Runs on
 =========== ====================================================== ========================================
 core_rst_n  core, banks (cleared for 128 cycles after release),    AXI slave; profile and control registers
-            flags, queues, TX ports, counters, IRQ_STATUS, both RX
+            flags, queues, TX ports, counters, IRQ_STATUS, both RX (EMIT_HOLD stays, revision 2)
             FIFOs
-cfg_rst_n   AXI slave (no transfer accepted), CTRL, IRQ_ENABLE,    core, links, counters
-            profiles (back to reset values)
+cfg_rst_n   AXI slave (no transfer accepted), CTRL (EMIT_HOLD      core, links, counters
+            included, revision 2), IRQ_ENABLE, profiles (back to
+            reset values)
 rx0_rst_n   RX0 port and FIFO 0 (cells in it are lost)             RX1, core, TX ports
 rx1_rst_n   RX1 port and FIFO 1                                    RX0, core, TX ports
 =========== ====================================================== ========================================

@@ -42,4 +42,5 @@ views-4          test nets repaired  views           +18.5 0      +8.9  \-      
 hold-tree-2      test nets repaired  ECO             +30.8 0      +7.2  0        0   6,722      31b2a01
 spares-1         48 spare groups     sign-off (PASS) +31.4 0      +7.3  0        0   6,574      97dcf40
 release-1.2      48 spare groups     release         +31.4 0      +7.3  0        0   6,574      a4f4c38
+eco-bench-1      revision 2 RTL      bench, mutants  \-    \-     \-    \-       \-  \-         c3219e8
 ================ =================== =============== ===== ====== ===== ======== === ========== =======

@@ -4,9 +4,10 @@
 SYNTH_DIR ?= build/synth
 SYNTH_NETLIST ?= $(SYNTH_DIR)/cdu.v
 SYNTH_THREADS ?= 8
-SYNTH_INPUTS = $(sort $(wildcard rtl/*.v)) constraints/func.sdc constraints/common.sdc \
+SYNTH_RTL_DIR ?= rtl
+SYNTH_INPUTS = $(sort $(wildcard $(SYNTH_RTL_DIR)/*.v)) constraints/func.sdc constraints/common.sdc \
     tools/synth.tcl tools/synth_setup.tcl
-SYNTH_COPY = rm -rf $(SYNTH_DIR)/rtl && mkdir -p $(SYNTH_DIR)/rtl && cp rtl/*.v $(SYNTH_DIR)/rtl/
+SYNTH_COPY = rm -rf $(SYNTH_DIR)/rtl && mkdir -p $(SYNTH_DIR)/rtl && cp $(SYNTH_RTL_DIR)/*.v $(SYNTH_DIR)/rtl/
 SYNTHESIZE = $(SYNTH_COPY) && gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_THREADS) $(NUM_BANKS) \
     > $(SYNTH_DIR)/synth.log 2>&1
 SYNTHESIZE_UNITS = mkdir -p $(SYNTH_DIR) && gatesyn tools/synth_units.tcl $(SYNTH_DIR) $(SYNTH_THREADS) $(NUM_BANKS) \
