@@ -238,7 +238,7 @@ Resets
 Reset alone Stops and clears                                       Runs on
 =========== ====================================================== ========================================
 core_rst_n  core, banks (cleared for 128 cycles after release),    AXI slave; profile and control registers
-            flags, queues, TX ports, counters, IRQ_STATUS, both RX (EMIT_HOLD stays, revision 2)
+            flags, queues, TX ports, counters, IRQ_STATUS, both RX (EMIT_HOLD included in revision 2)
             FIFOs
 cfg_rst_n   AXI slave (no transfer accepted), CTRL (EMIT_HOLD      core, links, counters
             included, revision 2), IRQ_ENABLE, profiles (back to
