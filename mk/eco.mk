@@ -19,3 +19,63 @@ $(ECO_SRC)/design.json: $(ECO_DIR)/src.sum
 	python3 scripts/eco_design.py $(ECO_SRC)/design.json $(ECO_SRC) $@
 
 eco-src: $(ECO_SRC)/design.json
+
+# REVISION 2: SYNTHESIS
+# The patched copy is synthesized on its own, as the reference of the equivalence check.
+ECO_SYNTH_DIR = $(ECO_DIR)/synth
+ECO_SYNTH_NETLIST = $(ECO_SYNTH_DIR)/cdu.v
+
+.PHONY: eco-synth
+eco-synth: $(ECO_DIR)/synth.sum
+
+# REVISION 2: METAL-ONLY CHANGE
+# The stage script works on the final database of release 1.2, which the flow
+# above rebuilds, and on the nets found by function in its netlist.
+ECO_PNR_DIR = $(ECO_DIR)/pnr
+ECO_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+$(ECO_PNR_DIR)/nets.tcl: $(PNR_DIR)/final.def eco/find_nets.py
+	mkdir -p $(@D)
+	python3 eco/find_nets.py $(PNR_DIR)/final.v $(ECO_LIB_DIR) $@ > $(ECO_PNR_DIR)/nets.log
+
+$(ECO_PNR_DIR)/eco.sum: $(PNR_DIR)/final.def $(ECO_PNR_DIR)/nets.tcl $(ECO_DIR)/synth.sum eco/revision2.tcl flow/settings.tcl flow/load.tcl flow/timing.tcl flow/corners.tcl constraints/func.sdc FORCE
+	$(checksums)
+
+$(ECO_PNR_DIR)/eco_edit.def: $(ECO_PNR_DIR)/eco.sum
+	ECO_PNR_DIR=$(ECO_PNR_DIR) $(call layout_stage,eco/revision2.tcl,$(ECO_PNR_DIR)/eco.log)
+
+# The changed nets are routed in an OpenROAD session from the edited DEF, in which every other
+# net is held as special wiring, and their wires are spliced into the edited DEF.
+# A held net that a router marker names is moved aside, that is routed again in the next round,
+# up to three rounds.
+$(ECO_PNR_DIR)/final.def: $(ECO_PNR_DIR)/eco_edit.def eco/route_held.tcl eco/splice_def.py
+	rm -f $(ECO_PNR_DIR)/aside_nets.txt $(ECO_PNR_DIR)/route_markers.txt
+	for round in 1 2 3; do \
+	  ECO_PNR_DIR=$(ECO_PNR_DIR) openroad -no_init -no_splash -threads $(LAYOUT_THREADS) -exit eco/route_held.tcl \
+	    > $(ECO_PNR_DIR)/route_held_$$round.log 2>&1 || { tail -5 $(ECO_PNR_DIR)/route_held_$$round.log; exit 1; }; \
+	  echo "routing round $$round: $$(cat $(ECO_PNR_DIR)/route_markers.txt) markers"; \
+	  if [ "$$(cat $(ECO_PNR_DIR)/route_markers.txt)" = 0 ]; then break; fi; \
+	done
+	test "$$(cat $(ECO_PNR_DIR)/route_markers.txt)" = 0
+	cat $(ECO_PNR_DIR)/changed_nets.txt $(ECO_PNR_DIR)/aside_nets.txt > $(ECO_PNR_DIR)/routed_nets.txt
+	python3 eco/splice_def.py $(ECO_PNR_DIR)/eco_edit.def $(ECO_PNR_DIR)/eco_routed_nets.def \
+	  $(ECO_PNR_DIR)/routed_nets.txt $@
+
+$(ECO_PNR_DIR)/final.odb: $(ECO_PNR_DIR)/final.def eco/database.tcl eco/finish.tcl
+	ECO_PNR_DIR=$(ECO_PNR_DIR) $(call layout_stage,eco/database.tcl,$(ECO_PNR_DIR)/database.log)
+	ECO_PNR_DIR=$(ECO_PNR_DIR) $(call layout_stage,eco/finish.tcl,$(ECO_PNR_DIR)/finish.log)
+
+$(ECO_PNR_DIR)/final.gds: $(ECO_PNR_DIR)/final.odb flow/merge_gds.py
+	klayout -zz -rd def_file=$(ECO_PNR_DIR)/final.def -rd gds_file=$@ -rd platform_dir=$(PLATFORM_DIR) \
+	  -rd empty='fakeregfile_.*' -r flow/merge_gds.py > $(ECO_PNR_DIR)/gds.log 2>&1 || { tail -5 $(ECO_PNR_DIR)/gds.log; false; }
+	tail -2 $(ECO_PNR_DIR)/gds.log
+
+# The synthesis keeps checksums of its own inputs, so this runs it only when the copy's RTL
+# changed. The stamp holds the netlist's checksum.
+$(ECO_DIR)/synth.sum: $(ECO_SRC)/design.json FORCE
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_RTL_DIR=$(ECO_SRC)/rtl
+	@sha256sum $(ECO_SYNTH_NETLIST) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: eco-layout
+eco-layout: $(ECO_PNR_DIR)/final.gds
