@@ -76,3 +76,31 @@ D5  Fusion only when the arrival's bank has a        medium    The arrival's ban
     flagged candidate: one-bank traffic reaches                whenever the arrival's destination is not in   cycle); bench one_bank
     0.89 emissions per cycle                                   flight
 === ================================================ ========= ============================================== ========================================================
+
+Revision 2
+----------
+
+The plan of revision 2 (the emission hold as a metal-only change, doc/plan.rst,
+Revision 2) was read in the same way, through ordinary operation, resets,
+mode changes and the budgets. Ordinary operation showed no fault. The rows
+below are its findings.
+
+=== ================================================ ========= ============================================== ========================================================
+Row Failing case                                     Severity  Fix                                            Covered by
+=== ================================================ ========= ============================================== ========================================================
+E1  The spare flop is plain and on no chain, and     medium    A scan mux of spare gates (scan_en select) in  scan shift simulation of all 32 chains on the revision 2
+    test mode holds the resets off, so it keeps its            front of the flop, spliced between two flops   netlist; shift hold at FF in sign-off of the revision;
+    power-up value: in every capture cycle the                 of its cfg_clk leaf. Every chain was 195 or    the chain table's length check (195 to 196)
+    gated queue space reads X and the logic behind             196 flops and the 195 chains hold only
+    the gates can't be observed                                core_clk flops, so the chain boundaries from
+                                                               the spliced chain up to the next shorter
+                                                               chain each move back by one flop
+E2  A cfg reset asserted asynchronously at the flop  low       None needed: the cfg reset reaches the flop    bench hold (cfg reset alone in mid-traffic while the bit
+    could change the bit off a clock edge, so the              through the synchronizer's plain stages, so    is 1, every TX cell held to the model); sign-off timing
+    reservation count and the operation's reserved             the bit changes only on a cfg_clk edge and     of the cfg_clk to core_clk path of the revision
+    bit disagree                                               the path is timed
+E3  The route from the CTRL decode to the pacer is   low       Gate at the slot reservation, repeat the net   sign-off setup and hold of the revision 2 layout; the
+    longer than planned, and gates at the TX queues            only with spare buffers of the central column, 136-lane table at both corners on it; the list of
+    would route through the TX launch clusters                 read the queue space slack first, and route    rerouted nets, which holds no clock, lane or forwarded
+                                                               the changed nets with every other net held     clock net but the joined leaf
+=== ================================================ ========= ============================================== ========================================================

@@ -33,6 +33,29 @@ set timing_report $eco_dir/final_timing.rpt
 source scripts/timing_report.tcl
 set clock_report $eco_dir/final_clocks.rpt
 source scripts/clock_report.tcl
+
+# PATHS OF THE CHANGE
+# Setup at SS and hold at FF through the hold flop and the gates at the slot
+# reservation, for the budgets of the plan.
+set paths [open $eco_dir/final_eco_paths.rpt w]
+set spares [open $eco_dir/spares_used.csv]
+gets $spares
+while {[gets $spares line] >= 0} {
+  lassign [split $line ,] cell master x y purpose
+  if {![string match "space gate*" $purpose] && ![string match "CTRL.EMIT_HOLD*" $purpose]} { continue }
+  foreach pin [get_pins $cell/*] {
+    if {[get_property $pin direction] ne "input"} { continue }
+    foreach {scene delay} {slow max fast min} {
+      set found [find_timing_paths -through $pin -scenes $scene -path_delay $delay -group_path_count 1]
+      if {![llength $found]} { continue }
+      set path [lindex $found 0]
+      puts $paths [format "%-8s %-4s %-34s %8.1f ps  %s -> %s" $scene $delay [get_full_name $pin] [get_property $path slack] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+  }
+}
+close $spares
+close $paths
 unset_case_analysis [get_ports {test_mode scan_en scan_in* scan_clk}]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $eco_dir/final_electrical.rpt
 set report [open $eco_dir/final_route.rpt w]

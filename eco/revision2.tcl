@@ -259,7 +259,12 @@ if {[lindex $lengths $splice_chain] == $longest} {
 #   next = enable ? wdata[12] & ~reset : hold      (OAI22 of the NAND2)
 #   D    = scan_en ? scan input : next             (AOI22 and INV)
 set hold_n [drive $hold_flop QN eco_emit_hold_n]
-set wdata_net [net [lindex $eco_nets(wdata12) 0]]
+# wdata[12] comes from its pin buffer with no hold padding, and the pin's
+# hold budget of 0 ps needs about 8 ps more at FF than the path's three
+# gates give, so a spare buffer pads it.
+set wdata_delay [spare buf $hold_point "hold padding of wdata\[12\]"]
+take $wdata_delay A [net [lindex $eco_nets(wdata12) 0]]
+set wdata_net [drive $wdata_delay Y eco_emit_hold_wdata]
 set data_gate [spare nand2 $hold_point "wdata\[12\] and not reset"]
 take $data_gate A $wdata_net
 take $data_gate B [net $eco_nets(ctrl_reset_n)]
@@ -328,36 +333,73 @@ move_load $eco_nets(read_flop1)/D [drive $bit1_inverter Y eco_read_d1]
 
 # LONG NET TO THE SLOT RESERVATION
 # The inverted hold runs from the west flank to the slot reservation. It is
-# repeated only by spare buffers of the central column and the pacer band,
-# each picked nearest the gates within one segment of the last driver, so the
-# net stays out of the south strip's lanes until it reaches the gates.
+# repeated only by spare buffers of the pacer band and the central column.
+# Each repeater is the free buffer nearest the gates that lies within one
+# segment of the last driver and that an L-shaped route reaches without
+# crossing a macro, because M6 over the bank columns is full and the router
+# can't take the net across them.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} { continue }
+  set box [$inst getBBox]
+  set halo [expr {round($macro_halo * $dbu)}]
+  lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+proc crosses_macro {x1 y1 x2 y2} {
+  lassign [list [expr {min($x1, $x2)}] [expr {min($y1, $y2)}] [expr {max($x1, $x2)}] [expr {max($y1, $y2)}]] left bottom right top
+  foreach box $::macro_boxes {
+    lassign $box bx1 by1 bx2 by2
+    if {$left < $bx2 && $right > $bx1 && $bottom < $by2 && $top > $by1} { return 1 }
+  }
+  return 0
+}
+proc clear_path {from to} {
+  lassign $from x1 y1
+  lassign $to x2 y2
+  if {![crosses_macro $x1 $y1 $x2 $y1] && ![crosses_macro $x2 $y1 $x2 $y2]} { return 1 }
+  if {![crosses_macro $x1 $y1 $x1 $y2] && ![crosses_macro $x1 $y2 $x2 $y2]} { return 1 }
+  return 0
+}
 set gate_point [center [inst_of_pin [lindex $space_pins 0]]]
-set driver_point $hold_point
 set first_buffer [spare buf $hold_point "hold repeater at the flop"]
 take $first_buffer A $hold_n
 set far_net [drive $first_buffer Y eco_emit_hold_n_0]
+set driver_point [center $first_buffer]
 set repeat_segment 90.0
 set repeaters 1
-while {[distance $driver_point $gate_point] > $repeat_segment} {
+set hold_route [list [list [$first_buffer getName] {*}[lmap value $driver_point {microns $value}]]]
+while {[distance $driver_point $gate_point] > $repeat_segment || ![clear_path $driver_point $gate_point]} {
   set best ""
   set best_left 1e9
   foreach inst [$block getInsts] {
     if {![regexp {^spare_(column|pacer)_\d+_buf_\d+$} [$inst getName]] || ![is_free $inst]} { continue }
-    set step [distance [center $inst] $driver_point]
-    set left [distance [center $inst] $gate_point]
-    if {$step <= $repeat_segment && $left < $best_left} {
+    set point [center $inst]
+    set left [distance $point $gate_point]
+    if {[distance $point $driver_point] <= $repeat_segment && $left < $best_left && [clear_path $driver_point $point]} {
       set best $inst
       set best_left $left
     }
   }
-  if {$best eq ""} { fail "no spare buffer of the column or pacer band within $repeat_segment um" }
+  if {$best eq ""} { fail "no spare buffer of the column or pacer band within $repeat_segment um on a clear path" }
   dict set used [$best getName] "hold repeater"
   take $best A $far_net
   set far_net [drive $best Y eco_emit_hold_n_$repeaters]
   set driver_point [center $best]
+  lappend hold_route [list [$best getName] {*}[lmap value $driver_point {microns $value}]]
   incr repeaters
 }
-note "hold net repeated by $repeaters spare buffers"
+set route_length 0.0
+set previous $hold_point
+foreach step $hold_route {
+  set point [list [expr {[lindex $step 1] * $dbu}] [expr {[lindex $step 2] * $dbu}]]
+  set route_length [expr {$route_length + [distance $previous $point]}]
+  set previous $point
+}
+set route_length [expr {$route_length + [distance $previous $gate_point]}]
+note [format "hold net repeated by %d spare buffers (%s), %.0f um from the flop to the gates" $repeaters \
+  [join [lmap step $hold_route {lindex $step 0}] {, }] $route_length]
+note [format "CTRL write decode to the slot reservation: %.0f um in a straight line (Manhattan)" [distance $decode_point $gate_point]]
 
 # HOLD GATES
 # Each port's reservation is the product of its two queues' space, so gating

@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """Put the routed wiring of the changed nets into the edited DEF.
 
-The edited DEF holds every other net with its wires of release 1.2. The routing
-session wrote the changed nets with their new wires. Vias that the router
+The edited DEF holds every other net with its wires of release 1.2, the nets
+moved aside included. The routing session wrote the changed nets and those moved
+aside with their new wires. Vias that the router
 generated are added to the VIAS section.
 """
 
@@ -39,26 +40,27 @@ def entries(lines, start, end):
 
 
 def main():
-    if len(sys.argv) != 5:
-        sys.exit("usage: splice_def.py EDITED_DEF ROUTED_DEF CHANGED_NETS OUTPUT_DEF")
-    edited_path, routed_path, changed_path, output_path = sys.argv[1:]
+    if len(sys.argv) != 6:
+        sys.exit("usage: splice_def.py EDITED_DEF ROUTED_DEF CHANGED_NETS ASIDE_NETS OUTPUT_DEF")
+    edited_path, routed_path, changed_path, aside_path, output_path = sys.argv[1:]
     edited = open(edited_path).read().splitlines(keepends=True)
     routed = open(routed_path).read().splitlines(keepends=True)
     changed = [line.strip() for line in open(changed_path) if line.strip()]
+    aside = [line.strip() for line in open(aside_path) if line.strip()]
 
     # NETS
     start, end = section(edited, "NETS")
     edited_nets, order = entries(edited, start, end)
     routed_start, routed_end = section(routed, "NETS")
     routed_nets, _ = entries(routed, routed_start, routed_end)
-    for name in changed:
+    for name in changed + aside:
         if name not in edited_nets:
             fail(f"net {name} is not in {edited_path}")
         if name not in routed_nets:
             fail(f"net {name} is not in {routed_path}")
         if not any("ROUTED" in line for line in routed_nets[name]):
             fail(f"net {name} has no wires in {routed_path}")
-        if any("ROUTED" in line for line in edited_nets[name]):
+        if name in changed and any("ROUTED" in line for line in edited_nets[name]):
             fail(f"net {name} still has wires in {edited_path}")
         edited_nets[name] = routed_nets[name]
     nets = [line for name in order for line in edited_nets[name]]
@@ -84,7 +86,7 @@ def main():
     output += edited[end:]
     with open(output_path, "w") as out:
         out.writelines(output)
-    print(f"spliced {len(changed)} nets, {len(added)} vias added")
+    print(f"spliced {len(changed)} changed nets and {len(aside)} moved aside, {len(added)} vias added")
 
 
 main()

@@ -48,8 +48,9 @@ $(ECO_PNR_DIR)/eco_edit.def: $(ECO_PNR_DIR)/eco.sum
 # net is held as special wiring, and their wires are spliced into the edited DEF.
 # A held net that a router marker names is moved aside, that is routed again in the next round,
 # up to three rounds.
-$(ECO_PNR_DIR)/final.def: $(ECO_PNR_DIR)/eco_edit.def eco/route_held.tcl eco/splice_def.py
+$(ECO_PNR_DIR)/final.def: $(ECO_PNR_DIR)/eco_edit.def eco/route_held.tcl eco/splice_def.py eco/repair.tcl
 	rm -f $(ECO_PNR_DIR)/aside_nets.txt $(ECO_PNR_DIR)/route_markers.txt
+	touch $(ECO_PNR_DIR)/aside_nets.txt
 	for round in 1 2 3; do \
 	  ECO_PNR_DIR=$(ECO_PNR_DIR) openroad -no_init -no_splash -threads $(LAYOUT_THREADS) -exit eco/route_held.tcl \
 	    > $(ECO_PNR_DIR)/route_held_$$round.log 2>&1 || { tail -5 $(ECO_PNR_DIR)/route_held_$$round.log; exit 1; }; \
@@ -57,9 +58,9 @@ $(ECO_PNR_DIR)/final.def: $(ECO_PNR_DIR)/eco_edit.def eco/route_held.tcl eco/spl
 	  if [ "$$(cat $(ECO_PNR_DIR)/route_markers.txt)" = 0 ]; then break; fi; \
 	done
 	test "$$(cat $(ECO_PNR_DIR)/route_markers.txt)" = 0
-	cat $(ECO_PNR_DIR)/changed_nets.txt $(ECO_PNR_DIR)/aside_nets.txt > $(ECO_PNR_DIR)/routed_nets.txt
 	python3 eco/splice_def.py $(ECO_PNR_DIR)/eco_edit.def $(ECO_PNR_DIR)/eco_routed_nets.def \
-	  $(ECO_PNR_DIR)/routed_nets.txt $@
+	  $(ECO_PNR_DIR)/changed_nets.txt $(ECO_PNR_DIR)/aside_nets.txt $(ECO_PNR_DIR)/spliced.def
+	ECO_PNR_DIR=$(ECO_PNR_DIR) $(call layout_stage,eco/repair.tcl,$(ECO_PNR_DIR)/repair.log)
 
 $(ECO_PNR_DIR)/final.odb: $(ECO_PNR_DIR)/final.def eco/database.tcl eco/finish.tcl
 	ECO_PNR_DIR=$(ECO_PNR_DIR) $(call layout_stage,eco/database.tcl,$(ECO_PNR_DIR)/database.log)

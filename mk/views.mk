@@ -4,6 +4,13 @@
 views_default_goal := $(.DEFAULT_GOAL)
 PNR_DIR ?= build/pnr
 VIEWS_DIR = build/views
+
+# Another layout can be handed over by naming its folder and netlist, for which the flow has
+# no rule. The view scripts read their layout from build/pnr, so such a make runs in a tree
+# whose build/pnr is that layout (mk/eco_views.mk).
+VIEWS_PNR_DIR ?= $(PNR_DIR)
+VIEWS_SYNTH_NETLIST ?= $(SYNTH_NETLIST)
+
 VIEWS_CORNERS = SS FF
 VIEWS_MODES = func shift
 VIEWS_SESSION = openroad -no_init -no_splash -threads 4 -exit
@@ -23,18 +30,18 @@ views: $(VIEWS)
 	@ls -l $(VIEWS)
 
 # LAYOUT AND NETLIST
-$(VIEWS_DIR)/cdu.gds: $(PNR_DIR)/final.gds
+$(VIEWS_DIR)/cdu.gds: $(VIEWS_PNR_DIR)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/cdu.lef $(VIEWS_DIR)/cdu.v &: $(PNR_DIR)/final.def flow/views.tcl
+$(VIEWS_DIR)/cdu.lef $(VIEWS_DIR)/cdu.v &: $(VIEWS_PNR_DIR)/final.def flow/views.tcl
 	@mkdir -p $(VIEWS_DIR)
 	VIEWS_DIR=$(VIEWS_DIR) $(call layout_stage,flow/views.tcl,$(VIEWS_DIR)/views.log)
 
 # PARASITICS
 # Extracted in OpenROAD from the final DEF with the settings of the sign-off command, so that
 # the files equal those that sign-off timed.
-$(VIEWS_SPEFS) &: $(PNR_DIR)/final.def flow/views_spef.tcl flow/extraction.tcl
+$(VIEWS_SPEFS) &: $(VIEWS_PNR_DIR)/final.def flow/views_spef.tcl flow/extraction.tcl
 	@mkdir -p $(VIEWS_DIR)
 	CORNERS="$(VIEWS_CORNERS)" VIEWS_DIR=$(VIEWS_DIR) $(VIEWS_SESSION) flow/views_spef.tcl \
 	  > $(VIEWS_DIR)/spef.log 2>&1 || { tail -5 $(VIEWS_DIR)/spef.log; false; }
@@ -45,7 +52,7 @@ $(VIEWS_SPEFS) &: $(PNR_DIR)/final.def flow/views_spef.tcl flow/extraction.tcl
 # The sessions run in OpenROAD from the final DEF, because the router's timer puts the mean
 # arrival of scan_clk at SS 8.6 ps later, nearest a register file's clock pin, and its
 # constraints then read scan_in hold 19 ps better than sign-off does.
-VIEWS_SDC_INPUTS = constraints/common.sdc $(PNR_DIR)/final.def flow/views_sdc.tcl flow/views_libs.tcl flow/checks.tcl flow/tree_checks.tcl
+VIEWS_SDC_INPUTS = constraints/common.sdc $(VIEWS_PNR_DIR)/final.def flow/views_sdc.tcl flow/views_libs.tcl flow/checks.tcl flow/tree_checks.tcl
 
 # $(call write_sdc,MODE,CORNERS,FILE,LOG) writes one mode's constraints as read on the layout.
 write_sdc = MODE=$(1) CORNERS="$(2)" SDC=$(3) VIEWS_DIR=$(VIEWS_DIR) $(VIEWS_SESSION) flow/views_sdc.tcl \
@@ -67,10 +74,10 @@ $(VIEWS_MODEL_SDC)/%.sdc: $(VIEWS_DIR)/%.sdc
 	sed '/^ *set_driving_cell/d' $< > $@
 	! grep -l 'set_driving_cell' $@
 
-$(VIEWS_FUNC_LIBS): $(VIEWS_DIR)/cdu_%.lib: $(VIEWS_DIR)/cdu_%.spef $(VIEWS_MODEL_SDC)/cdu_func_%.sdc $(PNR_DIR)/final.def flow/views_model.tcl flow/views_libs.tcl
+$(VIEWS_FUNC_LIBS): $(VIEWS_DIR)/cdu_%.lib: $(VIEWS_DIR)/cdu_%.spef $(VIEWS_MODEL_SDC)/cdu_func_%.sdc $(VIEWS_PNR_DIR)/final.def flow/views_model.tcl flow/views_libs.tcl
 	MODE=func CORNER=$* VIEWS_DIR=$(VIEWS_DIR) $(call layout_stage,flow/views_model.tcl,$(VIEWS_DIR)/model_$*.log)
 
-$(VIEWS_SHIFT_LIBS): $(VIEWS_DIR)/cdu_shift_%.lib: $(VIEWS_DIR)/cdu_%.spef $(VIEWS_MODEL_SDC)/cdu_shift_%.sdc $(PNR_DIR)/final.def flow/views_model.tcl flow/views_libs.tcl
+$(VIEWS_SHIFT_LIBS): $(VIEWS_DIR)/cdu_shift_%.lib: $(VIEWS_DIR)/cdu_%.spef $(VIEWS_MODEL_SDC)/cdu_shift_%.sdc $(VIEWS_PNR_DIR)/final.def flow/views_model.tcl flow/views_libs.tcl
 	MODE=shift CORNER=$* VIEWS_DIR=$(VIEWS_DIR) $(call layout_stage,flow/views_model.tcl,$(VIEWS_DIR)/model_shift_$*.log)
 
 # READ-BACK CHECKS
@@ -83,11 +90,12 @@ VIEWS_EQUIV_DIR = build/views_equiv
 VIEWS_SLACK_TOLERANCE = 5
 VIEWS_CHECK_SESSION = openroad -no_init -no_splash -threads 2 -exit
 VIEWS_SIGNOFF_TABLE = runs/signoff-modes.csv
+VIEWS_SIGNOFF_RECORD = runs/signoff.csv
 
 # $(call check_macro,LEF,LIB_DIR,OUT_DIR,MODES) reads the abstract with each corner's model of
 # each mode.
 check_macro = for mode in $(4); do for corner in $(VIEWS_CORNERS); do \
-    LEF=$(1) LIB_DIR=$(2) MODE=$$mode CORNER=$$corner DEF=$(PNR_DIR)/final.def OUT_DIR=$(3) \
+    LEF=$(1) LIB_DIR=$(2) MODE=$$mode CORNER=$$corner DEF=$(VIEWS_PNR_DIR)/final.def OUT_DIR=$(3) \
       $(VIEWS_CHECK_SESSION) scripts/views_check_macro.tcl > $(3)/macro_$$mode-$$corner.log 2>&1 \
       || { grep -E '^(FAIL|VIEWS CHECK)' $(3)/macro_$$mode-$$corner.log || tail -5 $(3)/macro_$$mode-$$corner.log; exit 1; }; \
     grep -E '^VIEWS CHECK' $(3)/macro_$$mode-$$corner.log; \
@@ -102,7 +110,7 @@ check_parasitics = rm -f $(3)/slack-*.txt; \
       || { grep -E '^VIEWS CHECK' $(3)/parasitics_$$mode-$$corner.log || tail -5 $(3)/parasitics_$$mode-$$corner.log; exit 1; }; \
     grep '^measured' $(3)/parasitics_$$mode-$$corner.log; \
   done; done; \
-  tclsh scripts/views_slack_compare.tcl $(3) $(VIEWS_SIGNOFF_TABLE) runs/signoff.csv $(VIEWS_SLACK_TOLERANCE)
+  tclsh scripts/views_slack_compare.tcl $(3) $(VIEWS_SIGNOFF_TABLE) $(VIEWS_SIGNOFF_RECORD) $(VIEWS_SLACK_TOLERANCE)
 
 views-check: views-check-gds views-check-macro views-check-netlist views-check-parasitics
 	@echo "every view read back"
@@ -112,10 +120,10 @@ VIEWS_PYTHON = $(or $(PYTHON_EXE),$(error PYTHON_EXE must name a Python with KLa
 VIEWS_BLACK_BOXES = fakeregfile_128x64 fakeregfile_64x64
 
 # $(call check_gds,GDS,LOG) reads the layout back against the abstract and the final DEF.
-check_gds = $(VIEWS_PYTHON) scripts/views_gds.py $(1) --def $(PNR_DIR)/final.def --lef $(VIEWS_DIR)/cdu.lef \
+check_gds = $(VIEWS_PYTHON) scripts/views_gds.py $(1) --def $(VIEWS_PNR_DIR)/final.def --lef $(VIEWS_DIR)/cdu.lef \
     --platform $(PLATFORM_DIR) $(foreach master,$(VIEWS_BLACK_BOXES),--black-box $(master)) > $(2) 2>&1
 
-views-check-gds: $(VIEWS_DIR)/cdu.gds $(VIEWS_DIR)/cdu.lef $(PNR_DIR)/final.def
+views-check-gds: $(VIEWS_DIR)/cdu.gds $(VIEWS_DIR)/cdu.lef $(VIEWS_PNR_DIR)/final.def
 	@mkdir -p $(VIEWS_CHECK_DIR)
 	@$(call check_gds,$(VIEWS_DIR)/cdu.gds,$(VIEWS_CHECK_DIR)/gds.log) \
 	  || { grep -E '^(FAIL|VIEWS CHECK)' $(VIEWS_CHECK_DIR)/gds.log || tail -5 $(VIEWS_CHECK_DIR)/gds.log; exit 1; }
@@ -126,7 +134,7 @@ views-check-macro: $(VIEWS_DIR)/cdu.lef $(VIEWS_LIBS)
 	@$(call check_macro,$(VIEWS_DIR)/cdu.lef,$(VIEWS_DIR),$(VIEWS_CHECK_DIR),$(VIEWS_MODES))
 
 # The proof runs beside the synthesis folder, whose stages guide it.
-views-check-netlist: $(VIEWS_DIR)/cdu.v $(SYNTH_NETLIST)
+views-check-netlist: $(VIEWS_DIR)/cdu.v $(VIEWS_SYNTH_NETLIST)
 	$(MAKE) --no-print-directory global-equiv GLOBAL_NETLIST_SOURCE=$(VIEWS_DIR)/cdu.v \
 	  GLOBAL_EQUIV_DIR=$(VIEWS_EQUIV_DIR)
 
@@ -147,8 +155,13 @@ signoff-modes:
 # abstract, the RX0 lanes of one functional model and one scan input of one shift model related
 # to core_clk, the port buffer of irq turned into an inverter, the resistances of the
 # parasitics read in kilohms, and the shift constraints at SS written as release 1.1's were, in
-# the router with both corners loaded.
+# the router with both corners loaded. The constraint writer must also refuse a final DEF in
+# which the clock pin of one cfg_clk register is taken off its clock net.
 VIEWS_BAD_DIR = $(VIEWS_DIR)/bad
+
+# The writer reads the layout from build/pnr where it runs, so that case runs in a folder of
+# links whose build/pnr holds the damaged DEF.
+VIEWS_UNTIMED_DIR = $(VIEWS_BAD_DIR)/untimed
 
 # $(call damage,SED,FROM,TO) writes a damaged copy and fails when the damage changed nothing.
 damage = sed -f $(1) $(2) > $(3) && ! cmp -s $(2) $(3) || { echo "$(1) changed nothing in $(2)"; exit 1; }
@@ -188,6 +201,14 @@ views-check-bad: $(VIEWS)
 	@! ( $(call check_parasitics,$(VIEWS_DIR),$(VIEWS_BAD_DIR)/constraints,$(VIEWS_BAD_DIR)/constraints,shift,SS) ) \
 	  > $(VIEWS_BAD_DIR)/constraints/check.log 2>&1
 	@grep '^FAIL shift SS hold' $(VIEWS_BAD_DIR)/constraints/check.log
+	@mkdir -p $(VIEWS_UNTIMED_DIR)/build/pnr
+	@ln -s $(CURDIR)/flow $(CURDIR)/tools $(CURDIR)/constraints $(abspath $(VIEWS_DIR))/cdu_SS.spef $(VIEWS_UNTIMED_DIR)/
+	@$(call damage,tests/cases/views_def_unclocked.sed,$(VIEWS_PNR_DIR)/final.def,$(VIEWS_UNTIMED_DIR)/build/pnr/final.def)
+	@! ( cd $(VIEWS_UNTIMED_DIR) && MODE=func CORNERS=SS SDC=cdu_func_SS.sdc VIEWS_DIR=. \
+	  $(VIEWS_SESSION) flow/views_sdc.tcl > sdc.log 2>&1 ) || { echo "the writer passed an unclocked register"; exit 1; }
+	@grep -o '^FLOW FAIL: constraints leave [0-9]* endpoints or registers untimed: u_regs\.source_id\[0\]\$$_DFFE_PP_/CLK' \
+	  $(VIEWS_UNTIMED_DIR)/sdc.log
+	@test ! -e $(VIEWS_UNTIMED_DIR)/cdu_func_SS.sdc
 	@echo "every read-back check refused its damaged view"
 
 # PIN LIST

@@ -102,3 +102,9 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# The change gives 115 nets whose pins change, and the router moves aside the
+# nets in its way (13 in run eco-2). doc/plan.rst, Revision 2, derives the bound.
+[[goal]]
+figure = "nets_rerouted"
+max = 140
