@@ -48,7 +48,7 @@ proc worst_through {pin delay scene} {
 
 # The slot reservation reads the queue space at S1. The gate of the hold adds
 # its delay to these paths, so their slack is read before it is placed.
-set space_pins [list $eco_nets(space0_pin) $eco_nets(space1_pin)]
+set space_pins [concat $eco_nets(space0_pins) $eco_nets(space1_pins)]
 foreach pin $space_pins {
   note [format "queue space into %s: setup %.1f ps (slow), hold %.1f ps (fast) before the change" $pin \
     [worst_through $pin max slow] [worst_through $pin min fast]]
@@ -402,19 +402,20 @@ note [format "hold net repeated by %d spare buffers (%s), %.0f um from the flop 
 note [format "CTRL write decode to the slot reservation: %.0f um in a straight line (Manhattan)" [distance $decode_point $gate_point]]
 
 # HOLD GATES
-# Each port's reservation is the product of its two queues' space, so gating
-# one factor of each product with the inverted hold clears both products.
-set port 0
-foreach pin $space_pins {
-  set point [center [inst_of_pin $pin]]
+# Each port's reservation is the product of its two queues' space, in every
+# gate that synthesis made of it. One factor of each product is gated with
+# the inverted hold, which clears them all.
+foreach port {0 1} {
+  set pins $eco_nets(space${port}_pins)
+  set point [center [inst_of_pin [lindex $pins 0]]]
   set nand [spare nand2 $point "space gate of port $port"]
-  take $nand A [pin_net $pin]
+  take $nand A [net $eco_nets(space$port)]
   take $nand B $far_net
   set gated_n [drive $nand Y eco_space${port}_n]
   set inverter [spare inv $point "space gate of port $port"]
   take $inverter A $gated_n
-  move_load $pin [drive $inverter Y eco_space$port]
-  incr port
+  set gated [drive $inverter Y eco_space$port]
+  foreach pin $pins { move_load $pin $gated }
 }
 
 # CHAIN BOUNDARIES
