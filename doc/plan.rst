@@ -625,3 +625,150 @@ block's supply pins on M9, down through M7 and M6 and M5 and M4 to the M1 and
 M2 rails. The static drop limit is 2% of the supply on each rail at the
 workload's power, with 2.5 mW for each 128 x 64 macro and 1.5 mW for each
 64 x 64 macro, which are estimates.
+
+Revision 2
+----------
+
+Revision 2 adds CTRL[12] EMIT_HOLD and changes the ID to 0x43445502
+(doc/interface.rst, Emission hold). It is made as a metal-only change on the
+routed database of release 1.2, from that release's spare groups alone. The
+RTL change stands as a patch (eco/rtl.patch) that make applies to a copy of
+the tree, the layout change is a stage script on the final database
+(eco/revision2.tcl), and the frozen tree still builds release 1.2 unchanged.
+
+Logic
+~~~~~
+
+The bit is one register with the enable and synchronous clear of SRC_ID[11:8].
+The flop is a spare DFFHQNx1, which stores the bit, so its QN is the inverted
+hold that the gates need. With en the CTRL byte-1 write enable (cfg reset
+included) and rst_n the inverted cfg reset, both taken from the D logic of
+SRC_ID[8]:
+
+* next = OAI22(en_n, NAND2(wdata[12], rst_n), en, QN), which is
+  en ? wdata[12] & rst_n : hold.
+* D = INV(AOI22(scan_en, scan input, scan_en_n, next)), a scan mux, so the
+  flop shifts like a scan flop (finding E1).
+* value[12] of the read data gets OR2(value[12], NOR2(INV(word1), QN)), and
+  the D inputs of read_data[0] and read_data[1] get XOR2 and OR2 with
+  AND2(read_fire, word0), which turns ID bits 1:0 from 01 into 10.
+* At the slot reservation each port's reservation is the product of its two
+  queues' space. Synthesis made that product in one gate for port 0 (an
+  AO21) and in two for port 1 (an AO21 and the AND4 that feeds the queue
+  counters). The first queue's space of each port is gated once, with NAND2
+  and INV by the inverted hold, and every product gate of the port takes the
+  gated net. That clears every product, as gating all four queue_space
+  inputs in the RTL does. The other loads of the four nets are the queue
+  counters' own adders, which keep the true value.
+
+The stage finds every net by its function in the routed netlist
+(eco/find_nets.py): word 0 and word 1 of the read address, read_fire, the
+buffered wdata[12], and the product gates of the queue space, which are the
+gates that hold both queues of a port in one product term. It fails if a
+queue space net has any other load than those gates, the counters' adders
+and the scan chain, and it requires the patched synthesis to add exactly one
+register.
+
+Spares
+~~~~~~
+
+Each cell is the nearest free spare of its kind to the point that it
+serves. The flop is the one nearest the CTRL write decode, 1.4 um from it,
+and its clock is the nearest cfg_clk leaf net.
+
+============ ================================================ =====
+Group        Cells used                                       Count
+============ ================================================ =====
+axi_02       flop, NAND2 and OAI22 of the next state, AOI22   8
+             and two INV of the scan mux, both buffers (hold
+             repeater and the wdata[12] hold pad)
+axi_01       ID bits: AND2, XOR2, NOR2, INV                   4
+rx0_00       bit 12 read value: INV, NOR2, OR2                3
+pacer_00     hold repeater                                    1
+column_04    hold repeater                                    1
+column_11    hold repeater                                    1
+rx1_03       gates at the slot reservation: two NAND2, two    4
+             INV
+============ ================================================ =====
+
+That is 22 of the 912 spare cells, in 7 of the 48 groups. rx0_00 lies
+beside the read data logic of bit 12 in the west flank, though its group
+belongs to the rx0 region. runs/spares-eco.csv lists every cell that
+revision 2 uses, and runs/spares-final.csv the groups of release 1.2.
+
+Hold net
+~~~~~~~~
+
+The slot reservation sits in the south strip at x = 129 um, next to the
+queues' committed counters, and the CTRL decode in the west flank, 164 um
+apart in a Manhattan line. The straight way crosses four bank columns on
+M6, the only horizontal layer above the macros' M1 to M4 obstructions, and
+M6 there is full: the router left shorts on it in three tries. The net
+therefore goes up the west flank, along the north band and down the central
+column, repeated by spare buffers of the pacer band and the column only.
+Each repeater is the free buffer nearest the gates within 90 um of the last
+driver that an L-shaped path reaches without crossing a macro. The net is
+261 um from the flop to the gates, with four BUFx2.
+
+A BUFx2 drives about 2.6 ps per fF at SS, half an X1 gate, so with the
+wire figures of the spare reach a 90 um segment takes about
+2.6 x (0.173 x 90 + 1) + 0.38 x 0.0323 x 0.173 x 90^2, or 60 ps, with its
+own delay. The path from the flop's clock to a queue's committed counter is
+then budgeted as follows, at SS against one core period:
+
+=========================================== ========== ============
+Segment                                     Budget     Run eco-2
+=========================================== ========== ============
+cfg_clk leaf to the flop, less core_clk's   0 to 10    5.0
+flop clock to QN, four loads                100        117.1
+four repeaters and 261 um of wire           250        285.9
+NAND2 and INV at the slot reservation       40         56.9
+AO21 to the committed counter, as in 1.2    350        348.4
+setup and uncertainty                       55         52.7
+total of 941 ps                             about 800  866.1
+=========================================== ========== ============
+
+The slack is 75.1 ps at SS in the stage's own extraction. The queue space
+paths into the two AO21 gates had 457.1 and 736.7 ps before the change, so
+the gates' own 30 to 60 ps were taken from paths with room for them. At FF
+the hold path from the flop to the reservation has 185.6 ps, since the net
+is long.
+
+The flop's own input is a cfg_clk path of 1882 ps from the AXI ports, with
+544.4 ps of slack at SS. Its hold path from s_axi_wdata[12] has a 0 ps
+input budget and passes only the pin buffer and three spare gates, which
+missed hold by 7.4 ps at FF in the first run. A spare buffer pads it to
++2.7 ps.
+
+Routing
+~~~~~~~
+
+No cell is added, removed, moved or resized, and only wires and vias on M1
+to M7 change. The nets whose pins change lose their wires and are routed in
+an OpenROAD session in which every other net is held as special wiring with
+its own shapes, so the router can move none of them. A held net that a
+router marker names is moved aside in a further round. The router does not
+apply its end-of-line and corner rules against special wiring, so the
+changed nets are then routed once more with every net regular, where those
+markers are repaired. Clock nets, the 136 link-lane nets and the forwarded
+clocks are never moved aside, and the stage fails if one of them changes,
+except the cfg_clk leaf that the flop joins.
+
+The change gives 115 nets whose pins change: 22 new nets (the spares'
+outputs), 69 nets at the 23 moved chain boundaries (E1), 12 tie nets of the
+groups used and 12 function nets that gain or lose a pin. The router moved
+13 more aside in run eco-2. We bound nets_rerouted at 140, the 115 and
+about twice the nets moved aside, so that a rerun that moves a few more
+still passes, while a reroute that spreads beyond the change fails.
+
+Scan
+~~~~
+
+Every chain was 195 or 196 flops long, and the five chains of 195 hold only
+core_clk flops, so no chain that is one flop short has two flops of a
+cfg_clk leaf. The hold flop is spliced into chain 4 between two flops of its
+own leaf, and each chain boundary from chain 4 up to chain 27, the next
+chain of 195, moves back by one flop: the last flop of a chain becomes the
+first of the next. Every chain between keeps its length, chain 27 gains one,
+and the chains stay at 195 to 196 flops. The boundaries' flops are
+neighbours in the stitch order, so each moved link is a few microns long.
