@@ -361,6 +361,44 @@ is. To use a spare, the fix takes its inputs off the tie net, wires its
 inputs and output to the function's nets, and routes the changed nets
 again. A bit kept in a spare flop is not scanned.
 
+Revision 2
+----------
+
+Revision 2 is release 1.2 with one register bit more, made in metal alone
+from the spare cells (doc/plan.rst, Revision 2). At the registers it differs
+as follows, and doc/interface.rst (Emission hold) gives the exact cycles:
+
+=============== ================================================================
+Register        Change in revision 2
+=============== ================================================================
+ID              reads 0x43445502 (0x43445501 in release 1.2)
+CTRL[12]        EMIT_HOLD, read-write, reset 0 by cfg_rst_n, written with byte
+                lane 1; while 1 the pacer emits nothing and arrivals are still
+                accepted and counted
+=============== ================================================================
+
+The pins, their order, the outline and every cell are those of release 1.2,
+so doc/pins.rst, the abstract's size and the placement hold for both. The
+sign-off frozen check finds the base layers, pins, pin order and outline
+unchanged, and no cell added, removed, moved or resized. Only wires and vias
+on M1 to M7 differ: ``make eco-gds-compare`` XORs the two GDS files layer by
+layer and requires every layer outside M1 to M7 and V1 to V6 to be equal.
+The frozen check counts 128 nets with new wires, 22 of them new; none is a
+clock net, a link lane or a forwarded clock but the cfg_clk leaf that the
+new flop joined (``make eco-compare``).
+
+Revision 2 is handed over with the same views as release 1.2, under the same
+names, made by ``make eco-views`` into build/eco/views from the revision's
+layout and read back by ``make eco-views-check``. Its netlist is proved
+against the patched RTL.
+
+Of the 912 spare cells, 22 in 7 groups carry revision 2 and 890 remain
+free, with every group of release 1.2 still holding at least 11 free cells.
+runs/spares-eco.csv lists each group's used and free cells. The new flop is
+on scan chain 4 through a scan mux of spare gates, and the chain boundaries
+from chain 4 to chain 27 moved by one flop, so the chains stay at 195 and
+196 flops and the scan ports keep their roles.
+
 Known limits
 ------------
 

@@ -719,20 +719,23 @@ then budgeted as follows, at SS against one core period:
 =========================================== ========== ============
 Segment                                     Budget     Run eco-2
 =========================================== ========== ============
-cfg_clk leaf to the flop, less core_clk's   0 to 10    5.0
+cfg_clk leaf to the flop, less core_clk's   0 to 15    10.9
 flop clock to QN, four loads                100        117.1
 four repeaters and 261 um of wire           250        285.9
-NAND2 and INV at the slot reservation       40         56.9
-AO21 to the committed counter, as in 1.2    350        348.4
-setup and uncertainty                       55         52.7
-total of 941 ps                             about 800  866.1
+NAND2 and INV at the slot reservation       40         62.0
+reservation product to the queue counter    370        365.8
+setup and uncertainty                       50         46.4
+total of 941 ps                             about 825  888.1
 =========================================== ========== ============
 
-The slack is 75.1 ps at SS in the stage's own extraction. The queue space
-paths into the two AO21 gates had 457.1 and 736.7 ps before the change, so
-the gates' own 30 to 60 ps were taken from paths with room for them. At FF
-the hold path from the flop to the reservation has 185.6 ps, since the net
-is long.
+The worst such path, into the committed counter of queue 2 through the
+AND4, has 53.1 ps of slack at SS in the stage's own extraction, and the one
+of port 0 through the AO21 has 75.1 ps. The queue space paths into the
+product gates had 438.0 to 736.7 ps before the change, so the gates' own
+40 to 60 ps were taken from paths with room for them. The flop's clock to
+QN is over budget because its X1 output drives four loads with a 130 ps
+slew. At FF the hold path from the flop to the reservation has 185.6 ps,
+since the net is long.
 
 The flop's own input is a cfg_clk path of 1882 ps from the AXI ports, with
 544.4 ps of slack at SS. Its hold path from s_axi_wdata[12] has a 0 ps

@@ -422,22 +422,36 @@ foreach port {0 1} {
 # At each boundary the last flop of chain N takes the scan input of chain
 # N+1, its old predecessor feeds the scan output of chain N, and its output
 # feeds the old first flop of chain N+1.
-proc scan_out_load {chain_index net_object} {
-  set port_net [[[ord::get_db_block] findBTerm scan_out\[$chain_index\]] getNet]
-  set current $port_net
-  for {set depth 0} {$depth < 8} {incr depth} {
-    set driver ""
-    foreach iterm [$current getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
-    if {$driver eq ""} { break }
-    set data_pin [expr {[[$driver findITerm A] getNet] ne "NULL" ? "A" : ""}]
-    if {$data_pin eq ""} { break }
-    set input [[$driver findITerm A] getNet]
-    if {[$input getName] eq [$net_object getName]} { return [$driver findITerm A] }
-    set current $input
+# The scan output gate of a chain is the AND with test_mode nearest its port.
+# Its data pin moves, never a buffer before it, because a buffer on a chain's
+# last flop can also drive that flop's function loads.
+proc driver_inst {net_object} {
+  foreach iterm [$net_object getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
   }
-  fail "scan_out\[$chain_index\] is not reached from [$net_object getName]"
+  return ""
+}
+proc scan_out_gate_pin {chain_index last_out} {
+  set current [[[ord::get_db_block] findBTerm scan_out\[$chain_index\]] getNet]
+  for {set depth 0} {$depth < 6} {incr depth} {
+    set driver [driver_inst $current]
+    if {$driver eq ""} { break }
+    set master [[$driver getMaster] getName]
+    if {[string match AND2* $master]} {
+      set pin [$driver findITerm A]
+      set input [$pin getNet]
+      for {set step 0} {$step < 6} {incr step} {
+        if {[$input getName] eq [$last_out getName]} { return $pin }
+        set buffer [driver_inst $input]
+        if {$buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]]} { break }
+        set input [[$buffer findITerm A] getNet]
+      }
+      fail "the scan output gate of chain $chain_index is not fed from [$last_out getName]"
+    }
+    if {![string match BUF* $master]} { break }
+    set current [[$driver findITerm A] getNet]
+  }
+  fail "no scan output gate found from scan_out\[$chain_index\]"
 }
 foreach index $shifts {
   set chain [lindex $chains $index]
@@ -450,9 +464,11 @@ foreach index $shifts {
   set last_out [[$last_inst findITerm QN] getNet]
   set last_in [pin_net $last/SI]
   set next_in [pin_net $first/SI]
-  set out_load [scan_out_load $index $last_out]
+  set out_load [scan_out_gate_pin $index $last_out]
+  set gate_input [$out_load getNet]
   $out_load disconnect
   $out_load connect $last_in
+  changed $gate_input
   move_load $last/SI $next_in
   move_load $first/SI $last_out
   changed $last_out

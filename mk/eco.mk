@@ -80,3 +80,26 @@ $(ECO_DIR)/synth.sum: $(ECO_SRC)/design.json FORCE
 
 .PHONY: eco-layout
 eco-layout: $(ECO_PNR_DIR)/final.gds
+
+# The table of spare groups after revision 2, in runs/.
+.PHONY: eco-spare-list eco-compare
+eco-spare-list: $(ECO_PNR_DIR)/final.def eco/spare_table.py
+	python3 eco/spare_table.py $(ECO_PNR_DIR)/final.def $(ECO_PNR_DIR)/spares_used.csv runs/spares-eco.csv
+
+# Cells and nets of revision 2 against release 1.2. No cell may change, and no clock, lane or
+# forwarded clock net may be routed again but the leaf that the hold flop joins.
+eco-compare: $(PNR_DIR)/final.def $(ECO_PNR_DIR)/final.def eco/compare_layouts.py
+	python3 eco/compare_layouts.py $(PNR_DIR)/final.def $(ECO_PNR_DIR)/final.def \
+	  $$(sed -n 's/^hold flop clock: \([^,]*\),.*/\1/p' $(ECO_PNR_DIR)/eco.rpt) $(ECO_PNR_DIR)/changes.txt
+
+# The comparison must refuse a copy with one spare cell moved and one with a clock leaf's wire
+# moved.
+eco-compare-bad: $(PNR_DIR)/final.def $(ECO_PNR_DIR)/final.def eco/compare_layouts.py tests/cases/eco_compare_damaged.py
+	mkdir -p $(ECO_DIR)/compare_bad
+	python3 tests/cases/eco_compare_damaged.py $(ECO_PNR_DIR)/final.def $(ECO_DIR)/compare_bad/moved.def $(ECO_DIR)/compare_bad/clock.def
+	! python3 eco/compare_layouts.py $(PNR_DIR)/final.def $(ECO_DIR)/compare_bad/moved.def clknet_leaf_9_cfg_clock \
+	  $(ECO_DIR)/compare_bad/moved.txt > $(ECO_DIR)/compare_bad/moved.log
+	grep -q '^cells: 0 added, 0 removed, 1 moved' $(ECO_DIR)/compare_bad/moved.log
+	! python3 eco/compare_layouts.py $(PNR_DIR)/final.def $(ECO_DIR)/compare_bad/clock.def clknet_leaf_9_cfg_clock \
+	  $(ECO_DIR)/compare_bad/clock.txt > $(ECO_DIR)/compare_bad/clock.log
+	grep 'clock and lane nets with new wires: clknet_leaf_[0-9]*_core_clock' $(ECO_DIR)/compare_bad/clock.log
