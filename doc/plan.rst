@@ -757,12 +757,17 @@ markers are repaired. Clock nets, the 136 link-lane nets and the forwarded
 clocks are never moved aside, and the stage fails if one of them changes,
 except the cfg_clk leaf that the flop joins.
 
-The change gives 115 nets whose pins change: 22 new nets (the spares'
-outputs), 69 nets at the 23 moved chain boundaries (E1), 12 tie nets of the
-groups used and 12 function nets that gain or lose a pin. The router moved
-13 more aside in run eco-2. We bound nets_rerouted at 140, the 115 and
-about twice the nets moved aside, so that a rerun that moves a few more
-still passes, while a reroute that spreads beyond the change fails.
+The change gives 116 nets whose pins change: 22 new nets (the spares'
+outputs), 69 nets at the 23 moved chain boundaries and the input net of one
+scan output gate (E1), 12 tie nets of the groups used and 12 function nets
+that gain or lose a pin. The held routing moves one more aside, and the
+repair of the 82 spacing markers moves the nets that share a marker's
+window with a changed net. A marker names two nets, so we bound
+nets_rerouted at 116 plus two for each marker, 280. Runs of the same stage
+moved 11 and 97 nets in the repair (runs/eco-2.rst), since the repair is
+sensitive to the exact wires of the first routing. The bound is a count
+only: ``make eco-compare`` fails on any clock, lane or forwarded clock net
+with new wires but the joined leaf.
 
 Scan
 ~~~~

@@ -16,3 +16,20 @@ cdu,setup_slack_ns,0.012577
 cdu,synth_cells,38103
 cdu,timed_endpoints,17201
 cdu,wire_length_um,542875
+cdu_eco,bench_arrivals_per_kcycle,1000
+cdu_eco,bench_emissions_per_kcycle,1000
+cdu_eco,bench_latency_cycles,14.51
+cdu_eco,cell_area_um2,6574.3
+cdu_eco,core_area_um2,20289.7
+cdu_eco,die_area_um2,21592.8
+cdu_eco,excepted_endpoints,13019
+cdu_eco,exceptions,21
+cdu_eco,hold_slack_ns,0.004073
+cdu_eco,max_delays_ns,0.941176
+cdu_eco,multicycles,-1
+cdu_eco,period_ns,0.941176
+cdu_eco,power_mw,176.992
+cdu_eco,setup_slack_ns,0.012577
+cdu_eco,synth_cells,38069
+cdu_eco,timed_endpoints,17203
+cdu_eco,wire_length_um,543424

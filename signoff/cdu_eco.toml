@@ -103,8 +103,9 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# The change gives 115 nets whose pins change, and the router moves aside the
-# nets in its way (13 in run eco-2). doc/plan.rst, Revision 2, derives the bound.
+# The change gives 116 nets whose pins change, and the repair of the router's
+# spacing markers moves at most two more nets for each of its 82 markers.
+# doc/plan.rst, Revision 2, derives the bound.
 [[goal]]
 figure = "nets_rerouted"
-max = 140
+max = 280
