@@ -12,14 +12,15 @@ ECO_VIEWS_OWN = Makefile mk tools flow eco signoff runs
 
 # Sign-off figures of revision 2, which the parasitics are held to
 ECO_VIEWS_SIGNOFF_TABLE = runs/eco-signoff-modes.csv
-ECO_VIEWS_SIGNOFF_RECORD = runs/eco-signoff.csv
-ECO_SIGNOFF_REPORT = build/signoff/cdu_eco/report.json
+ECO_VIEWS_SIGNOFF_RECORD = runs/signoff.csv
+ECO_SIGNOFF_REPORT = $(abspath build/signoff/cdu_eco/report.json)
 
 ECO_VIEWS_MAKE = $(MAKE) --no-print-directory -C $(ECO_VIEWS_TREE) \
     VIEWS_PNR_DIR=$(abspath $(ECO_PNR_DIR)) VIEWS_SYNTH_NETLIST=$(abspath $(ECO_SYNTH_NETLIST)) \
     VIEWS_DIR=$(ECO_VIEWS_DIR) VIEWS_EQUIV_DIR=$(ECO_DIR)/views_equiv \
     GLOBAL_EQUIV_HINTS="$(ECO_SYNTH_DIR)/stages $(ECO_SYNTH_NETLIST)" \
-    VIEWS_SIGNOFF_TABLE=$(ECO_VIEWS_SIGNOFF_TABLE) VIEWS_SIGNOFF_RECORD=$(ECO_VIEWS_SIGNOFF_RECORD)
+    VIEWS_SIGNOFF_TABLE=$(ECO_VIEWS_SIGNOFF_TABLE) VIEWS_SIGNOFF_RECORD=$(ECO_VIEWS_SIGNOFF_RECORD) \
+    VIEWS_SIGNOFF_NAME=cdu_eco
 
 .PHONY: eco-views eco-views-check eco-views-tree eco-signoff-modes eco-pins eco-gds-compare eco-gds-compare-bad
 

@@ -91,6 +91,7 @@ VIEWS_SLACK_TOLERANCE = 5
 VIEWS_CHECK_SESSION = openroad -no_init -no_splash -threads 2 -exit
 VIEWS_SIGNOFF_TABLE = runs/signoff-modes.csv
 VIEWS_SIGNOFF_RECORD = runs/signoff.csv
+VIEWS_SIGNOFF_NAME = cdu
 
 # $(call check_macro,LEF,LIB_DIR,OUT_DIR,MODES) reads the abstract with each corner's model of
 # each mode.
@@ -110,7 +111,8 @@ check_parasitics = rm -f $(3)/slack-*.txt; \
       || { grep -E '^VIEWS CHECK' $(3)/parasitics_$$mode-$$corner.log || tail -5 $(3)/parasitics_$$mode-$$corner.log; exit 1; }; \
     grep '^measured' $(3)/parasitics_$$mode-$$corner.log; \
   done; done; \
-  tclsh scripts/views_slack_compare.tcl $(3) $(VIEWS_SIGNOFF_TABLE) $(VIEWS_SIGNOFF_RECORD) $(VIEWS_SLACK_TOLERANCE)
+  grep -E '^(name|$(VIEWS_SIGNOFF_NAME)),' $(VIEWS_SIGNOFF_RECORD) > $(3)/signoff-record.csv; \
+  tclsh scripts/views_slack_compare.tcl $(3) $(VIEWS_SIGNOFF_TABLE) $(3)/signoff-record.csv $(VIEWS_SLACK_TOLERANCE)
 
 views-check: views-check-gds views-check-macro views-check-netlist views-check-parasitics
 	@echo "every view read back"

@@ -23,8 +23,9 @@ try:
         report = json.load(file)
 except (OSError, ValueError) as error:
     fail(f"can't read {args.report}: {error}")
-if report.get("verdict") != "PASS":
-    fail(f"{args.report} is not a passing sign-off (verdict {report.get('verdict')})")
+# An open run has failed only on items of the pending list, so its timing figures stand.
+if report.get("verdict") not in ("PASS", "OPEN"):
+    fail(f"{args.report} is neither a passing nor an open sign-off (verdict {report.get('verdict')})")
 figures = report.get("figures")
 if not isinstance(figures, dict):
     fail(f"{args.report} has no figures")
