@@ -383,7 +383,7 @@ sign-off frozen check finds the base layers, pins, pin order and outline
 unchanged, and no cell added, removed, moved or resized. Only wires and vias
 on M1 to M7 differ: ``make eco-gds-compare`` XORs the two GDS files layer by
 layer and requires every layer outside M1 to M7 and V1 to V6 to be equal.
-The frozen check counts 128 nets with new wires, 22 of them new; none is a
+The frozen check counts 214 nets with new wires, 22 of them new; none is a
 clock net, a link lane or a forwarded clock but the cfg_clk leaf that the
 new flop joined (``make eco-compare``).
 
