@@ -43,4 +43,8 @@ hold-tree-2      test nets repaired  ECO             +30.8 0      +7.2  0       
 spares-1         48 spare groups     sign-off (PASS) +31.4 0      +7.3  0        0   6,574      97dcf40
 release-1.2      48 spare groups     release         +31.4 0      +7.3  0        0   6,574      a4f4c38
 eco-bench-1      revision 2 RTL      bench, mutants  \-    \-     \-    \-       \-  \-         c3219e8
+views-5          48 spare groups     views           +31.4 0      +7.3  \-       0   \-         e881666
+eco-checks-1     revision 2 layout   own checks      \-    \-     \-    \-       0   \-         46b8bcb
+eco-2            revision 2 layout   sign-off (OPEN) +31.4 0      +4.1  0        0   6,574      7ba085b
+release-1.3      revision 2 layout   release         +31.4 0      +4.1  0        0   6,574      7ba085b
 ================ =================== =============== ===== ====== ===== ======== === ========== =======
