@@ -52,3 +52,4 @@ equivalence = eqcheck --config $(1)
 
 -include tools/scan.mk
 -include tools/equiv.mk
+-include tools/eco_like.mk
