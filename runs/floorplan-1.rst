@@ -80,17 +80,17 @@ The AXI pins spread over the west edge, the scan and interrupt pins over the
 north edge, and core_clk and cfg_clk take the last 6 um of the north edge at
 the northeast corner. Signal pins are on M4 (west) and M5 (north and south).
 
-====== ========= ========== ========= ==========================================
+====== ========= ========== ========== ==========================================
 Layer  Direction Width (um) Pitch (um) Use
-====== ========= ========== ========= ==========================================
-M1, M2 H         0.018      0.54      rails
-M4     H         (macro)    0.768     the macros' own supply rails
-M5     V         0.12       5.4       core straps; 1.35 over every macro
-M6     H         0.288      5.4       straps
-M7     V         0.544      10.8      straps, cut pitch 0.08 on V6
-M8     H         1.6        10.8      mesh, cut pitch 0.114 on V8
-M9     V         1.6        10.8      mesh and supply pins
-====== ========= ========== ========= ==========================================
+====== ========= ========== ========== ==========================================
+M1, M2 H         0.018      0.54       rails
+M4     H         (macro)    0.768      the macros' own supply rails
+M5     V         0.12       5.4        core straps; 1.35 over every macro
+M6     H         0.288      5.4        straps
+M7     V         0.544      10.8       straps, cut pitch 0.08 on V6
+M8     H         1.6        10.8       mesh, cut pitch 0.114 on V8
+M9     V         1.6        10.8       mesh and supply pins
+====== ========= ========== ========== ==========================================
 
 The tap step placed 318 taps and 4,730 end caps at a 25 um distance. Both
 supply nets trace as connected.

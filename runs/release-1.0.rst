@@ -31,7 +31,8 @@ The view checks ran in the release clone beside the release run, and took
 * The abstract and each timing model, linked as a macro in an empty top:
   322 pins, obstructions on M1 to M8, every link pin related to its own
   clock, paths through RX, TX and AXI-Lite pins timed at SS and FF.
-* The netlist proved equal to the RTL: ``Verdict: EQUIVALENT (exit 0)``.
+* The netlist proved equal to the RTL (the proof's exit status 0; its line is in
+  tools/README.rst, Log excerpts).
 * The parasitics read with the netlist, one corner and mode a session: worst
   setup 11.6 ps and hold 5.8 ps, as sign-off records them, within the 5 ps
   tolerance.

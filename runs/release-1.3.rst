@@ -25,8 +25,12 @@ both configurations' own checks                         record too); revision 2 
                                                         check passed and refused its damaged
                                                         inputs
 ``signoff run signoff/cdu.toml --release``     16       SIGNOFF PASS, 29 checks, release bars
-``signoff run signoff/cdu_eco.toml --release`` \-       not run: the revision has one open
-                                                        item, and the release bars allow none
+``signoff run signoff/cdu_eco.toml --release`` \-       not run in the clean clone: the
+                                                        revision has one open item, and the
+                                                        release bars allow none; run later
+                                                        on the same layout (runs/eco-3.rst):
+                                                        SIGNOFF FAIL, 29 passed, equivalence
+                                                        the only failure
 ============================================== ======== ======================================
 
 Release 1.2's sign-off ended::
@@ -73,11 +77,9 @@ timing models of both modes at SS and FF passed::
     VIEWS CHECK PASS: abstract and timing models
 
 The proof of the revision's hand-off netlist against the patched RTL, with
-the patched synthesis as hints, ended without an answer::
-
-    Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
-
-because the layout keeps release 1.2's synthesis, which the patched
+the patched synthesis as hints, ended without an answer (exit status 2, no
+relation between the registers found; its line is in tools/README.rst, Log
+excerpts), because the layout keeps release 1.2's synthesis, which the patched
 synthesis does not resemble closely enough to guide the search; it is
 listed as open in the README, beside the sign-off equivalence item.
 

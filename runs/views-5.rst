@@ -42,12 +42,9 @@ The layout, abstract, netlist and the four timing models equal release 1.2's
 byte for byte. The two SPEF and four SDC files differ only in the date line.
 ``make eco-views-check`` read back the layout and all four models (``VIEWS
 CHECK PASS``), and the proof refused the stand-in's netlist, as it must,
-since that netlist lacks the hold bit and the new ID:
-
-.. code-block:: text
-
-    Verdict: NOT-EQUIVALENT (exit 1)
-    Found difference for PO: s_axi_rdata[0] (index 0)
+since that netlist lacks the hold bit and the new ID: the proof ended with
+exit status 1 and a difference at the output s_axi_rdata[0] (its lines are
+in tools/README.rst, Log excerpts).
 
 These two runs were made before e881666, when the revision 2 layout had no
 rule of its own and the tree named it by its relative path. Once the stage

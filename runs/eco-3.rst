@@ -1,0 +1,95 @@
+eco-3: revision 2's equivalence item tried again
+================================================
+
+Revision 2's one open sign-off item, ``cdu_eco:equiv:registers`` in
+signoff/pending, was tried again on the layout of release 1.3 (commit
+7ba085b, eco-2) with the sign-off command at version 1.6d. The item stays
+open. Each try below names how it was run.
+
+The item
+--------
+
+Sign-off's equivalence check proves the final netlist register by register
+against ``files.synth``, which for revision 2 is the patched copy's
+synthesis (``build/eco/synth/cdu.v``). It leaves 33 bits of
+``u_pacing_lane.level_s4`` undecided: their next state is the refill
+multiply-add (37 bits, a sum of a 20 x 16 product in radix-4 digits), which
+the layout keeps as release 1.2's synthesis built it (area 87.9 um2,
+outputs at 1096.0 ps by synthesis's estimate) and which the patched
+synthesis built anew (92.1 um2, 1060.1 ps). The proof stops at its conflict
+limit on these cones. The pacing lane's text is the same in both revisions;
+the RTL comparison proves 6,245 of 6,277 registers against the patched RTL
+and leaves the same 32 multiply-add bits to its 64 random runs of 20,000
+cycles, which find no difference (eco-2, sign-off run 3).
+
+Tries
+-----
+
+1. More patience. A scratch copy of signoff/cdu_eco.toml with
+   ``patience = 32``, run with ``--only equiv``: 29 of 6,277 registers
+   undecided in 839 s, the same 29 as with patience 4 (831 s) and against
+   33 with patience 1 (874 s). The proof's command line in the check's
+   folder keeps its conflict limit of 50,000 at every patience, so more
+   patience only lengthens its time-outs.
+
+2. Synthesis guided by release 1.2's record of its operators
+   (``make eco-synth-like``, build/eco/like/summary.txt). Release 1.2's
+   synthesis, run again, gave its netlist byte for byte and a record of 34
+   operators. The patched copy built with that record followed it for 29
+   of the 34 (the summary's lines are in tools/README.rst, Log excerpts):
+
+   ========================== ========== ============== ===============
+   Multiply-add               Area (um2) Inputs at (ps) Outputs at (ps)
+   ========================== ========== ============== ===============
+   release 1.2                87.9       85.4           1096.0
+   guided patched run         92.1       85.4           1060.1
+   revision 2 synthesis       92.1       85.4           1060.1
+   ========================== ========== ============== ===============
+
+   The multiply-add is among the five operators that did not follow, and
+   the guided netlist equals the revision's synthesis, so the sign-off
+   proof would see the same pair of netlists. Two scratch runs, not kept in
+   make, looked for the cause. With only the register change of the patch
+   (CTRL[12] and the ID, without the gate ahead of the pacer), 30 of 34
+   operators followed and the multiply-add came out as release 1.2's (87.9,
+   1096.0 ps). With the record's entry for the multiply-add given the key
+   that the patched run computed for it, it followed (30 of 34) and was
+   still built at 92.1 and 1060.1 ps. The gate ahead of the pacer changes
+   the synthesis's planning figures of the lane's arithmetic, though the
+   lane's text is unchanged, and the build then takes the faster form.
+
+3. The project's own proof of the hand-off netlist against the patched RTL
+   (the job of ``make eco-views-check``, in a scratch folder), guided by
+   both syntheses' stages and netlists, once in the job's own mode and once
+   from a named reset of all four resets held 8 cycles: both ended without
+   an answer, with 775 registers without a partner, the second when its
+   search for a relation between the registers ran out of time at 959 s of
+   its 1,200.
+
+Release bars
+------------
+
+``signoff run signoff/cdu_eco.toml --release`` had not been run on revision
+2, since a release run allows nothing open. It was run now on the working
+copy's layout (final.def 9878f7f4..., the layout of 7ba085b) at commit
+2a159b9, in its own output folder, in 17 minutes:
+
+::
+
+  ERROR equiv        5 of 6 items passed, 1021 s
+          error registers: 33 of 6277 registers' next states are undecided: u_pacing_lane.level_s4[10], ...
+  SIGNOFF FAIL cdu_eco (not signed off): 29 passed; failed: equiv; not applicable: antenna, rebuilt, levels, faults
+
+Every release bar but equivalence passes; the equivalence item is the only
+thing between revision 2 and a release that passes.
+
+What stands
+-----------
+
+The item stays in signoff/pending with its 'tool:' reason, so revision 2
+is still signed off as OPEN, not PASS. ``make eco-cone-check`` stands in:
+the 33 registers' cones in the revision's netlist equal release 1.2's cell
+for cell, where release 1.2's sign-off proved them against its synthesis,
+and it refuses a copy with two inputs of one gate swapped. The layout
+cannot take the new form of the multiply-add without new cells, which a
+metal-only change does not allow.
