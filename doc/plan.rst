@@ -657,9 +657,17 @@ SRC_ID[8]:
   AO21) and in two for port 1 (an AO21 and the AND4 that feeds the queue
   counters). The first queue's space of each port is gated once, with NAND2
   and INV by the inverted hold, and every product gate of the port takes the
-  gated net. That clears every product, as gating all four queue_space
-  inputs in the RTL does. The other loads of the four nets are the queue
+  gated net. That clears every product, as the RTL's gate on the slot
+  reservation does (slot_reserved takes the inverted hold as one more
+  factor, in the pacer). The other loads of the four nets are the queue
   counters' own adders, which keep the true value.
+* The RTL puts the gate where the layout puts it, in the reservation
+  product. A first patch gated the pacer's four queue_space inputs in the
+  top level instead, which computes the same; synthesis then built the
+  pacing lane's refill multiply-add anew, in a form that the layout, which
+  keeps release 1.2's cells, does not share, and sign-off's equivalence
+  proof could not decide those 33 register bits (runs/eco-3.rst). With the
+  gate in the product, synthesis builds the lane as release 1.2 did.
 
 The stage finds every net by its function in the routed netlist
 (eco/find_nets.py): word 0 and word 1 of the read address, read_fire, the

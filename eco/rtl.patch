@@ -1,35 +1,22 @@
 --- a/rtl/cdu.v
 +++ b/rtl/cdu.v
-@@ -284,6 +284,8 @@
+@@ -284,6 +284,7 @@
    wire                   slot_port;
    wire                   slot_reserved;
    wire [3:0]             queue_space;
 +  wire                   emit_hold;
-+  wire [3:0]             pacing_space;
    wire [3:0]             queue_reserve;
    wire                   arrival_flag_set;
    wire                   arrival_write;
-@@ -296,6 +298,10 @@
-   wire [6:0]             pacing_write_row;
-   wire [63:0]            pacing_write_entry;
- 
-+  // EMISSION HOLD
-+  // While CTRL.EMIT_HOLD is set, the slot reservation sees every queue full.
-+  assign pacing_space = queue_space & {4{~emit_hold}};
-+
-   cdu_pacer #(
-     .NUM_BANKS (NUM_BANKS),
-     .BANK_BITS (BANK_BITS)
-@@ -323,7 +329,7 @@
-     .flight_bank      (flight_bank),
+@@ -324,6 +325,7 @@
      .flight_row       (flight_row),
      .slot_port        (slot_port),
--    .queue_space      (queue_space),
-+    .queue_space      (pacing_space),
+     .queue_space      (queue_space),
++    .emit_hold        (emit_hold),
      .slot_reserved    (slot_reserved),
      .queue_reserve    (queue_reserve),
      .arrival_set      (arrival_flag_set),
-@@ -575,6 +581,7 @@
+@@ -575,6 +577,7 @@
      .rready          (s_axi_rready),
      .irq             (irq),
      .src_id          (source_id),
@@ -95,3 +82,23 @@
      else if (read_word == 10'h002)
        read_value = {31'd0, core_ready};
      else if (read_word == 10'h003)
+--- a/rtl/cdu_pacer.v
++++ b/rtl/cdu_pacer.v
+@@ -39,6 +39,7 @@
+   // SLOT RESERVATION AT S1
+   input                        slot_port,
+   input  [3:0]                 queue_space,        // index {port, kind}
++  input                        emit_hold,          // CTRL.EMIT_HOLD: no slot is reserved
+   output                       slot_reserved,
+   output [3:0]                 queue_reserve,
+ 
+@@ -333,7 +334,8 @@
+   end
+ 
+   // SLOT RESERVATION AT S1
+-  assign slot_reserved = flight_valid[0] & queue_space[{slot_port, 1'b0}] & queue_space[{slot_port, 1'b1}];
++  // While CTRL.EMIT_HOLD is set, no slot is reserved, as if the port's queues were full.
++  assign slot_reserved = flight_valid[0] & ~emit_hold & queue_space[{slot_port, 1'b0}] & queue_space[{slot_port, 1'b1}];
+   assign queue_reserve = {{2{slot_reserved & slot_port}}, {2{slot_reserved & ~slot_port}}};
+ 
+   // PENDING FLAGS

@@ -103,19 +103,3 @@ eco-compare-bad: $(PNR_DIR)/final.def $(ECO_PNR_DIR)/final.def eco/compare_layou
 	! python3 eco/compare_layouts.py $(PNR_DIR)/final.def $(ECO_DIR)/compare_bad/clock.def clknet_leaf_9_cfg_clock \
 	  $(ECO_DIR)/compare_bad/clock.txt > $(ECO_DIR)/compare_bad/clock.log
 	grep 'clock and lane nets with new wires: clknet_leaf_[0-9]*_core_clock' $(ECO_DIR)/compare_bad/clock.log
-
-# UNDECIDED REGISTERS
-# The sign-off proof leaves registers of the pacing lane undecided, whose arithmetic synthesis
-# built anew for the patched copy. Their cones in the revision's netlist must equal release
-# 1.2's, where sign-off proved them, and a copy with two inputs of one gate swapped must fail.
-ECO_POINTS = build/signoff/cdu_eco/equiv/points.txt
-eco-cone-check: $(PNR_DIR)/final.def $(ECO_PNR_DIR)/final.odb eco/cone_check.py
-	test -f $(ECO_POINTS) || { echo "missing $(ECO_POINTS): run the revision's sign-off first"; false; }
-	python3 eco/cone_check.py $(PNR_DIR)/final.v $(ECO_PNR_DIR)/final.v $(ECO_POINTS)
-
-eco-cone-check-bad: $(ECO_PNR_DIR)/final.odb eco/cone_check.py tests/cases/eco_cone_damaged.py
-	test -f $(ECO_POINTS) || { echo "missing $(ECO_POINTS): run the revision's sign-off first"; false; }
-	mkdir -p $(ECO_DIR)/cone_bad
-	python3 tests/cases/eco_cone_damaged.py $(ECO_PNR_DIR)/final.v $(ECO_DIR)/cone_bad/final.v
-	! python3 eco/cone_check.py $(PNR_DIR)/final.v $(ECO_DIR)/cone_bad/final.v $(ECO_POINTS) > $(ECO_DIR)/cone_bad/check.log
-	grep 'CONE CHECK FAIL: the cone of u_pacing_lane.level_s4\[10\] differs' $(ECO_DIR)/cone_bad/check.log

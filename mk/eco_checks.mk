@@ -145,8 +145,7 @@ eco-check-spares-bad: eco-src
 # ALL
 # Every check runs even when an earlier one fails, so that one run lists all that is open.
 ECO_OWN_CHECKS = eco-scan-sim eco-scan-sim-broken eco-reset-sim eco-reset-sim-broken eco-lanes eco-clocks \
-    eco-clocks-bad eco-targets eco-check-spares eco-check-spares-bad eco-compare eco-compare-bad \
-    eco-cone-check eco-cone-check-bad
+    eco-clocks-bad eco-targets eco-check-spares eco-check-spares-bad eco-compare eco-compare-bad
 
 eco-own-checks:
 	@status=0; \

@@ -1,10 +1,11 @@
-eco-3: revision 2's equivalence item tried again
-================================================
+eco-3: revision 2's equivalence item
+====================================
 
 Revision 2's one open sign-off item, ``cdu_eco:equiv:registers`` in
-signoff/pending, was tried again on the layout of release 1.3 (commit
-7ba085b, eco-2) with the sign-off command at version 1.6d. The item stays
-open. Each try below names how it was run.
+signoff/pending, was tried again on the layout of the first candidate of
+release 1.3 (commit 7ba085b, eco-2) with the sign-off command at version
+1.6d. Three tries left it open; the fourth found its cause in the form of
+the RTL patch. Each run below names how it was made.
 
 The item
 --------
@@ -43,7 +44,7 @@ Tries
    ========================== ========== ============== ===============
    release 1.2                87.9       85.4           1096.0
    guided patched run         92.1       85.4           1060.1
-   revision 2 synthesis       92.1       85.4           1060.1
+   first candidate (7ba085b)  92.1       85.4           1060.1
    ========================== ========== ============== ===============
 
    The multiply-add is among the five operators that did not follow, and
@@ -83,13 +84,36 @@ copy's layout (final.def 9878f7f4..., the layout of 7ba085b) at commit
 Every release bar but equivalence passes; the equivalence item is the only
 thing between revision 2 and a release that passes.
 
-What stands
------------
+Cause and fix
+-------------
 
-The item stays in signoff/pending with its 'tool:' reason, so revision 2
-is still signed off as OPEN, not PASS. ``make eco-cone-check`` stands in:
-the 33 registers' cones in the revision's netlist equal release 1.2's cell
-for cell, where release 1.2's sign-off proved them against its synthesis,
-and it refuses a copy with two inputs of one gate swapped. The layout
-cannot take the new form of the multiply-add without new cells, which a
-metal-only change does not allow.
+4. Scratch syntheses of two partial forms of the patch, by the release's
+   own script (not kept in make):
+
+   ====================================================== ============ ===============
+   Patched text                                           Multiply-add Outputs at (ps)
+   ====================================================== ============ ===============
+   register change only (CTRL[12] and the ID, no gate)    87.9 um2     1096.0
+   gate on the pacer's four queue_space inputs (7ba085b)  92.1 um2     1060.1
+   gate in the slot reservation product, in the pacer     87.9 um2     1096.0
+   ====================================================== ============ ===============
+
+   The pacing lane's text is the same in all three. Only the first form of
+   the gate, at the pacer's inputs in the top level, made synthesis plan
+   the lane's arithmetic anew. The layout gates the reservation products
+   (doc/plan.rst, Revision 2, Logic), so the RTL patch now puts the gate
+   there too: ``slot_reserved`` takes the inverted hold as one more factor.
+   It computes the same, since queue_space has no other reader in the
+   pacer. The synthesis of this form has 38,094 cells and meets its clock
+   by its estimate, and ``signoff run`` on a scratch copy of the
+   configuration that named it, ``--only equiv``, passed all 6 items in
+   56 s against the layout of 7ba085b.
+
+5. The revision rebuilt from the new patch (``make eco-src eco-synth
+   eco-layout``): the stage reads only the patched synthesis's register
+   record, which is unchanged, and final.def came out byte for byte the
+   same (9878f7f4..., 20 minutes at eight threads).
+
+``make eco-cone-check``, which stood in for the undecided registers, is
+retired with the item, since no register is left undecided for it to
+check.

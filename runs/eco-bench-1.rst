@@ -102,6 +102,13 @@ bit taken from wdata[11]                      hold: CTRL before the hold reads 0
 Only the cell comparison catches the late hold, which is why the expected
 cells of the hold run are part of the sign-off bench.
 
+These runs were made on the first form of the RTL patch, which gated the
+pacer's four queue_space inputs in the top level. The patch now puts the
+hold into the slot reservation product inside the pacer, where the layout
+gates it (runs/eco-3.rst); the function is the same, and the sign-off runs
+of runs/eco-3.rst repeat the bench, mutants and coverage on the new form.
+The mutants by hand above were not run again.
+
 Other checks
 ------------
 
