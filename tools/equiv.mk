@@ -39,6 +39,9 @@ GLOBAL_NETLIST = $(GLOBAL_EQUIV_DIR)/cdu_global.v
 write_global_netlist = $(if $(GLOBAL_NETLIST_SOURCE),cp $(GLOBAL_NETLIST_SOURCE) $(GLOBAL_NETLIST_FULL), \
     SCAN_DB=$(GLOBAL_DB) SCAN_NETLIST=$(GLOBAL_NETLIST_FULL) \
     $(call layout_stage,tests/scan/write_netlist.tcl,$(GLOBAL_EQUIV_DIR)/write_netlist.log) > /dev/null)
+# A command given as GLOBAL_NETLIST_EDIT runs on the proof's copy of the netlist, with the
+# copy's path as its last argument, before the scan outputs are taken off.
+GLOBAL_NETLIST_EDIT ?=
 drop_scan_out = perl -0pe 's/^(module\s+cdu\s*\([^;]*?)\bscan_out\s*,\s*/$$1/m or s/^(module\s+cdu\s*\([^;]*?),\s*scan_out\b/$$1/m; \
     s/^(\s*)output(\s*\[31:0\]\s*)scan_out;/$$1wire$$2scan_out;/m' $(1) > $(2)
 scan_out_is_port = perl -0ne 'exit(/^module\s+cdu\s*\([^;]*\bscan_out\b/m || /^\s*output\b[^;]*\bscan_out;/m ? 0 : 1)' $(1)
@@ -74,6 +77,7 @@ define global_equiv_inputs
 rm -rf $(GLOBAL_EQUIV_DIR)
 mkdir -p $(GLOBAL_EQUIV_DIR)
 $(write_global_netlist)
+$(if $(GLOBAL_NETLIST_EDIT),$(GLOBAL_NETLIST_EDIT) $(GLOBAL_NETLIST_FULL))
 $(call drop_scan_out,$(GLOBAL_NETLIST_FULL),$(GLOBAL_NETLIST))
 ! $(call scan_out_is_port,$(GLOBAL_NETLIST)) || { echo "scan_out is still a port of $(GLOBAL_NETLIST)"; false; }
 $(write_global_reference) || { tail -5 $(GLOBAL_EQUIV_DIR)/reference.log; false; }
