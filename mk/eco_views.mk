@@ -20,9 +20,14 @@ ECO_VIEWS_MAKE = $(MAKE) --no-print-directory -C $(ECO_VIEWS_TREE) \
     VIEWS_DIR=$(ECO_VIEWS_DIR) VIEWS_EQUIV_DIR=$(ECO_DIR)/views_equiv \
     GLOBAL_EQUIV_HINTS="$(ECO_SYNTH_DIR)/stages $(ECO_SYNTH_NETLIST)" \
     VIEWS_SIGNOFF_TABLE=$(ECO_VIEWS_SIGNOFF_TABLE) VIEWS_SIGNOFF_RECORD=$(ECO_VIEWS_SIGNOFF_RECORD) \
-    VIEWS_SIGNOFF_NAME=cdu_eco
+    VIEWS_SIGNOFF_NAME=cdu_eco GLOBAL_NETLIST_EDIT="python3 $(CURDIR)/eco/rename_instances.py $(ECO_VIEWS_RENAMES)"
 
-.PHONY: eco-views eco-views-check eco-views-tree eco-signoff-modes eco-pins eco-gds-compare eco-gds-compare-bad
+# The proof's copy of the hand-off netlist names the hold flop as the register that it holds
+# in the patched synthesis. The proof pairs registers by name, or by behaviour where names
+# differ, and it did not pair the spare flop by behaviour. A name changes no function.
+ECO_VIEWS_RENAMES = $(abspath $(ECO_DIR))/views_renames.txt
+
+.PHONY: eco-views eco-views-check eco-views-renames eco-views-check-netlist-bad eco-views-tree eco-signoff-modes eco-pins eco-gds-compare eco-gds-compare-bad
 
 # TREE OF LINKS
 # Remade on every call, so that it follows the patched copy.
@@ -39,8 +44,26 @@ eco-views-tree: $(ECO_SRC)/design.json
 eco-views: $(ECO_VIEWS_LAYOUT) eco-views-tree
 	$(ECO_VIEWS_MAKE) views
 
-eco-views-check: $(ECO_VIEWS_LAYOUT) $(ECO_DIR)/synth.sum eco-views-tree
+eco-views-check: $(ECO_VIEWS_LAYOUT) $(ECO_DIR)/synth.sum eco-views-tree eco-views-renames
 	$(ECO_VIEWS_MAKE) views-check
+
+eco-views-renames: $(ECO_VIEWS_LAYOUT) $(ECO_DIR)/synth.sum
+	@flop=$$(sed -n 's/^hold flop \(spare_[^,]*\),.*/\1/p' $(ECO_PNR_DIR)/eco.rpt); \
+	cell=$$(awk -F'\t' '$$1 == "u_regs.emission_hold" {print $$3}' $(ECO_SYNTH_DIR)/registers.tsv); \
+	test -n "$$flop" && test -n "$$cell" || { echo "no hold flop in $(ECO_PNR_DIR)/eco.rpt or no" \
+	  "u_regs.emission_hold in $(ECO_SYNTH_DIR)/registers.tsv"; exit 1; }; \
+	printf '%s %s\n' "$$flop" "$$cell" > $(ECO_VIEWS_RENAMES); \
+	echo "proof's copy: $$flop named $$cell"
+
+# The same proof, with the same renaming, must find the difference in a hand-off netlist whose
+# irq port buffer is an inverter.
+ECO_VIEWS_BAD_NETLIST = $(ECO_VIEWS_DIR)/bad/cdu.v
+eco-views-check-netlist-bad: $(ECO_VIEWS_LAYOUT) eco-views-tree eco-views-renames
+	@mkdir -p $(dir $(ECO_VIEWS_BAD_NETLIST))
+	@sed -f tests/cases/views_netlist_irq.sed $(ECO_VIEWS_DIR)/cdu.v > $(ECO_VIEWS_BAD_NETLIST) \
+	  && ! cmp -s $(ECO_VIEWS_DIR)/cdu.v $(ECO_VIEWS_BAD_NETLIST) || { echo "the damage changed nothing"; exit 1; }
+	$(ECO_VIEWS_MAKE) global-equiv-differs GLOBAL_NETLIST_SOURCE=$(ECO_VIEWS_BAD_NETLIST) \
+	  GLOBAL_EQUIV_DIR=$(ECO_DIR)/views_equiv_bad
 
 eco-signoff-modes: eco-views-tree
 	$(ECO_VIEWS_MAKE) signoff-modes SIGNOFF_REPORT=$(ECO_SIGNOFF_REPORT)
