@@ -114,6 +114,47 @@ Cause and fix
    record, which is unchanged, and final.def came out byte for byte the
    same (9878f7f4..., 20 minutes at eight threads).
 
-``make eco-cone-check``, which stood in for the undecided registers, is
-retired with the item, since no register is left undecided for it to
-check.
+6. Sign-off of the rebuilt revision (``signoff run signoff/cdu_eco.toml
+   --record`` in the working copy at 91823b7, 16 minutes)::
+
+     PASS  equiv        6 of 6 items passed, 383 s
+     PASS  rtl          7 of 7 items passed, 627 s
+     PASS  mutants      2 of 2 items passed, 568 s
+     PASS  coverage     3 of 3 items passed, 245 s
+     SIGNOFF PASS cdu_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+   Equivalence proved the next state of all 6,277 registers against the
+   patched synthesis. The RTL comparison proved 6,245 and left the 32 bits
+   of the multiply-add to its 64 random runs of 20,000 cycles, which found
+   no difference, as in release 1.2's sign-off. Mutants: 30 of 30 and 20 of
+   20 caught; coverage: 577 of 577 lines and 253 of 260 branches. The layout
+   is unchanged, so slack, clocks, frozen and goals read as in eco-2, and
+   of the recorded figures only synth_cells moved (38,069 to 38,074);
+   runs/eco-signoff-modes.csv, written again from this report, is
+   unchanged. signoff/pending is empty.
+
+7. The revision's own checks (``make eco-own-checks``, 20 minutes): all
+   passed, and each refused its damaged inputs: scan shift of all 32 chains
+   (410 cycles), the four-state reset simulation of the patched RTL and of
+   the layout netlist, the lane table (equal to the committed
+   runs/lanes-eco.csv), the clock targets with the joined leaf, the cell
+   targets, the spare check and the layout comparison. ``make
+   eco-cone-check``, which stood in for the undecided registers, is
+   retired with the item, since no register is left undecided for it.
+
+8. The hand-off views' read-back (``make eco-views-check``). With the new
+   synthesis as hints the proof of the hand-off netlist against the
+   patched RTL still ended without an answer, with 775 registers without a
+   partner: the multiply-add had not been its obstacle. The spare flop
+   that holds the bit carries a spare's name, and the proof pairs
+   registers by name or by behaviour; in a scratch copy of the netlist
+   with that flop named as the register of the patched synthesis, the
+   proof passed. The views check now makes that copy itself
+   (eco/rename_instances.py, with the names taken from the stage report
+   and the register record), and ``make eco-views-check`` passed in 7
+   minutes: GDS, the abstract and the timing models of both modes at SS
+   and FF, the netlist proof (equivalent, exit 0), and the parasitics and
+   constraints, which gave sign-off's worst slack in each mode and corner.
+   ``make eco-views-check-netlist-bad`` runs the same renamed proof on a
+   copy whose irq port buffer is an inverter, and it found the difference
+   at irq (exit 1).

@@ -30,6 +30,6 @@ cdu_eco,multicycles,-1
 cdu_eco,period_ns,0.941176
 cdu_eco,power_mw,176.992
 cdu_eco,setup_slack_ns,0.012577
-cdu_eco,synth_cells,38069
+cdu_eco,synth_cells,38074
 cdu_eco,timed_endpoints,17203
 cdu_eco,wire_length_um,543424
