@@ -390,7 +390,10 @@ new flop joined (``make eco-compare``).
 Revision 2 is handed over with the same views as release 1.2, under the same
 names, made by ``make eco-views`` into build/eco/views from the revision's
 layout and read back by ``make eco-views-check``. Its netlist is proved
-against the patched RTL.
+against the patched RTL. In the netlist the EMIT_HOLD bit is the spare flop
+spare_axi_02_dff_1 (DFFHQNx1, on clknet_leaf_9_cfg_clock), not a cell named
+after u_regs.emission_hold; the proof's copy gives it the register's name,
+since the proof pairs registers by name or by behaviour.
 
 Of the 912 spare cells, 22 in 7 groups carry revision 2 and 890 remain
 free, with every group of release 1.2 still holding at least 11 free cells.
@@ -422,5 +425,5 @@ Known limits
   and corner (runs/views-4.rst). The runner-up register lies 5 fs further
   from the mean at SS and 2 fs at FF, so a later layout can swap them, which
   moves the port delays by a few femtoseconds.
-* signoff/pending is empty at release 1.2. What the block still leaves open
-  is listed in the README.
+* signoff/pending is empty at release 1.2 and at release 1.3. What the
+  block still leaves open is listed in the README.
