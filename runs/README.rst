@@ -46,6 +46,6 @@ eco-bench-1      revision 2 RTL      bench, mutants  \-    \-     \-    \-      
 views-5          48 spare groups     views           +31.4 0      +7.3  \-       0   \-         e881666
 eco-checks-1     revision 2 layout   own checks      \-    \-     \-    \-       0   \-         46b8bcb
 eco-2            revision 2 layout   sign-off (OPEN) +31.4 0      +4.1  0        0   6,574      7ba085b
-release-1.3      revision 2 layout   release         +31.4 0      +4.1  0        0   6,574      7ba085b
 eco-3            reservation gate    sign-off (PASS) +31.4 0      +4.1  0        0   6,574      91823b7
+release-1.3      reservation gate    release         +31.4 0      +4.1  0        0   6,574      9281d40
 ================ =================== =============== ===== ====== ===== ======== === ========== =======

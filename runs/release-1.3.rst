@@ -1,53 +1,61 @@
 Release 1.3
 ===========
 
-Release 1.3 is commit 7ba085b, tagged ``v1.3``. It carries release 1.2
+Release 1.3 is commit 9281d40, tagged ``v1.3``. It carries release 1.2
 unchanged and revision 2, the emission hold made as a metal-only change on
-release 1.2's routed database (runs/eco-2.rst). A clean clone of that
-commit, at eight threads, rebuilt both layouts and ran ``make signoff``,
-which signs off each configuration and runs its own checks. Commits after
-it change documents, records and the lane table that the own checks
-regenerated from the same layout.
+release 1.2's routed database (runs/eco-2.rst, runs/eco-3.rst). Commits
+after it change documents and records only.
+
+Its first candidate, 7ba085b (tagged ``v1.3-rc1``), was signed off as OPEN:
+sign-off's equivalence proof left 33 register bits of the pacing lane
+undecided, and the proof of the revision's hand-off netlist ended without
+an answer. 91823b7 moved the hold's gate in the RTL patch into the slot
+reservation product, where the layout gates it, and 9281d40 lets the
+netlist proof name the hold flop as its register (runs/eco-3.rst). The
+layouts of both revisions are the same, byte for byte, as the first
+candidate's.
 
 Runs
 ----
 
+A clean clone of 91823b7, at eight threads, rebuilt both layouts and ran
+``make signoff``, which signs off each configuration and runs its own
+checks. The clone was then moved to 9281d40, whose two commits change only
+the views check's proof of the netlist (tools/equiv.mk, mk/eco_views.mk,
+eco/rename_instances.py), which no step of ``make signoff`` reads, and the
+release runs and the views ran there.
+
 ============================================== ======== ======================================
 Run                                            Minutes  Verdict
 ============================================== ======== ======================================
-``make gds`` (release 1.2, synthesis to GDS)   7        built, final.def SHA-256 d6c37f1c...,
+``make gds`` (release 1.2, synthesis to GDS)   11       built, final.def SHA-256 d6c37f1c...,
                                                         as release 1.2
-``make eco-layout`` (revision 2)               20       built, final.def SHA-256 9878f7f4...,
-                                                        the layout of the record run
-``make signoff``: both sign-off runs and       59       release 1.2 SIGNOFF PASS (29 checks,
-both configurations' own checks                         record too); revision 2 SIGNOFF OPEN
-                                                        (29 passed, equiv open); every own
-                                                        check passed and refused its damaged
-                                                        inputs
+``make eco-layout`` (revision 2)               21       built, final.def SHA-256 9878f7f4...,
+                                                        as the first candidate
+``make signoff``: both sign-off runs and       62       release 1.2 SIGNOFF PASS (29 checks);
+both configurations' own checks                         revision 2 SIGNOFF PASS (30 checks,
+                                                        record included); every own check
+                                                        passed and refused its damaged inputs
 ``signoff run signoff/cdu.toml --release``     16       SIGNOFF PASS, 29 checks, release bars
-``signoff run signoff/cdu_eco.toml --release`` \-       not run in the clean clone: the
-                                                        revision has one open item, and the
-                                                        release bars allow none; run later
-                                                        on the same layout (runs/eco-3.rst):
-                                                        SIGNOFF FAIL, 29 passed, equivalence
-                                                        the only failure
+``signoff run signoff/cdu_eco.toml --release`` 12       SIGNOFF PASS, 30 checks, release bars
+``make eco-views`` and its checks: views       18       views built and read back, netlist
+check, netlist-bad, gds-compare, pins                   proved, damaged netlist refused, GDS
+                                                        compared by layer, pin table equal
 ============================================== ======== ======================================
 
-Release 1.2's sign-off ended::
+The script that ran the steps in turn was stopped while ``make signoff``
+ran, so as to move the clone to 9281d40 before the release runs, and the
+exit status of ``make signoff`` was therefore not kept; its log holds no
+failed sign-off check, no failed own check and no make error. The sign-off
+runs ended::
 
     SIGNOFF PASS cdu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS cdu_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-and revision 2's::
-
-    SIGNOFF OPEN cdu_eco (not signed off): 29 passed; open: equiv; not applicable: antenna, rebuilt, levels, faults
-
-The one open item of revision 2 is the equivalence proof, which leaves 33
-register bits of the pacing lane undecided (signoff/pending, 'tool:'); the
-cone check that stands in passed::
-
-    CONE CHECK PASS: 33 registers, cones of 70 to 828 cells, equal in both netlists
-
-The revision's other own checks read::
+Equivalence proved all 6,277 registers of revision 2 against its
+synthesis (393 s), the RTL comparison proved 6,245 and left the 32 bits of
+the pacing lane's multiply-add to its random runs, as for release 1.2, and
+frozen, goals and record passed. The revision's own checks read::
 
     SCAN SHIFT PASS: 32 chains, 410 cycles
     RESET PASS: no control output unknown after reset     (patched RTL and layout netlist)
@@ -56,43 +64,48 @@ The revision's other own checks read::
     nets: 22 new, 192 existing with new wires, 214 in all
     clock and lane nets with new wires: none (the joined leaf clknet_leaf_9_cfg_clock included)
 
-and the lane table that they regenerated equals the committed
-runs/lanes-eco.csv.
+and the lane tables that they regenerated equal the committed ones. Both
+release runs passed at 9281d40::
+
+    SIGNOFF PASS cdu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS cdu_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+signoff/pending is empty.
 
 Continuous integration ran ``bash .ci/run`` with an empty HOME in a fresh
-clone of the same commit: 9 steps passed, none failed, in 17 minutes, the
-revision's bench under its own configuration included.
+clone of 9281d40: 9 steps passed, none failed, in 12 minutes, the
+revision's bench under its own configuration included (and in a fresh
+clone of 91823b7: 9 passed, 13 minutes).
 
 Views
 -----
 
 Release 1.2's views are those of runs/release-1.2.rst, from the same
-final.def, and were not built again in the clone. Revision 2's views were
-built from its layout in the working tree (``make eco-views``, the same
-final.def as the clone's) and read back with the mode table of the clone's
-sign-off run (runs/eco-signoff-modes.csv). The GDS and the abstract and
-timing models of both modes at SS and FF passed::
+final.def, and were not built again. Revision 2's views were built in the
+clone from its layout (``make eco-views``) and read back with the
+committed mode table (runs/eco-signoff-modes.csv). The GDS, the abstract
+and the timing models of both modes at SS and FF passed, and the proof's
+copy of the hand-off netlist, with the hold flop named as its register,
+was proved equal to the patched RTL (exit status 0; the line is in
+tools/README.rst, Log excerpts)::
 
+    proof's copy: spare_axi_02_dff_1 named u_regs.emission_hold$_DFFE_PP_
     VIEWS CHECK PASS: GDS
     VIEWS CHECK PASS: abstract and timing models
 
-The proof of the revision's hand-off netlist against the patched RTL, with
-the patched synthesis as hints, ended without an answer (exit status 2, no
-relation between the registers found; its line is in tools/README.rst, Log
-excerpts), because the layout keeps release 1.2's synthesis, which the patched
-synthesis does not resemble closely enough to guide the search; it is
-listed as open in the README, beside the sign-off equivalence item.
-
-``make eco-gds-compare`` XORed the two GDS files layer by layer::
-
-    GDS COMPARE PASS: 43 layers, 13 differ, all of them on M1 to M7 (19/0, 20/0, 21/0, 25/0,
-    30/0, 35/0, 40/0, 45/0, 50/0, 55/0, 60/0, 65/0, 70/0)
-
-The parasitics and constraints of the revision's views, timed in each mode
-at SS and FF, gave sign-off's worst slacks (``make -k eco-views-check``,
-which went on past the open netlist proof)::
+The same renamed proof found the difference in a copy whose irq port
+buffer is an inverter (exit status 1). The parasitics and constraints gave
+sign-off's worst slack in each mode and corner::
 
     measured func at SS: worst setup 12.6 ps, worst hold 20.5 ps
     measured func at FF: worst setup 21.2 ps, worst hold 4.1 ps
     measured shift at SS: worst setup 733.0 ps, worst hold 14.8 ps
+    measured shift at FF: worst setup 831.1 ps, worst hold 7.3 ps
     VIEWS CHECK PASS: parasitics and constraints of 4 modes and corners
+
+``make eco-gds-compare`` XORed the two GDS files layer by layer, and the
+revision's pin table equals doc/pins.rst::
+
+    GDS COMPARE PASS: 43 layers, 13 differ, all of them on M1 to M7 (19/0, 20/0, 21/0, 25/0,
+    30/0, 35/0, 40/0, 45/0, 50/0, 55/0, 60/0, 65/0, 70/0)
+    pin table of revision 2 equal to doc/pins.rst
