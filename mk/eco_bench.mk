@@ -3,14 +3,21 @@
 # so that it reads the copy's expected cells.
 ECO_BENCH_DIR = $(ECO_DIR)/bench
 ECO_BENCH_THREADS ?= 4
+ECO_BENCH_RTL ?= $(ECO_SRC)/rtl
 ECO_BENCH_BINARY = $(abspath $(ECO_BENCH_DIR))/cdu_tb
 ECO_BENCH_RUN = cd $(ECO_SRC) && $(ECO_BENCH_BINARY) +period_ns=0.941176
 
-.PHONY: eco-bench-build eco-bench-compare eco-bench-cells eco-bench-cells-check
+.PHONY: eco-bench-build eco-bench-verilate eco-bench-compare eco-bench-cells eco-bench-cells-check eco-hand-mutants \
+    eco-hand-mutants-bad
 eco-bench-build: eco-src
+	$(MAKE) --no-print-directory eco-bench-verilate
+
+# eco-bench-verilate builds from the copy as it stands, so that several builds can run side by
+# side (eco/hand_mutants.py).
+eco-bench-verilate:
 	mkdir -p $(ECO_BENCH_DIR)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -I$(ECO_SRC)/tb --top-module cdu_tb \
-	  -j $(ECO_BENCH_THREADS) -o cdu_tb --Mdir $(ECO_BENCH_DIR) $(sort $(wildcard $(ECO_SRC)/rtl/*.v)) \
+	  -j $(ECO_BENCH_THREADS) -o cdu_tb --Mdir $(ECO_BENCH_DIR) $(sort $(wildcard $(ECO_BENCH_RTL)/*.v)) \
 	  $(sort $(wildcard $(ECO_SRC)/models/*.v)) $(ECO_SRC)/tb/cdu_tb.sv > $(ECO_BENCH_DIR)/build.log 2>&1 \
 	  || { tail -20 $(ECO_BENCH_DIR)/build.log; false; }
 
@@ -74,3 +81,17 @@ eco-bench-cells-check: eco-bench-build
 	    > $(ECO_CELLS_DIR)/shift$$shift.log 2>&1; \
 	  grep -m1 '^ERROR' $(ECO_CELLS_DIR)/shift$$shift.log; grep -qx 'BENCH FAIL' $(ECO_CELLS_DIR)/shift$$shift.log || exit 1; \
 	done
+
+# MUTANTS OF THE NEW LOGIC BY HAND
+# eco/hand_mutants.py builds the bench of each mutant of the new logic (a copy of the patched
+# RTL with a few exact edits) and requires each to fail at least one run. The bad case adds a
+# mutant that changes no behaviour, which must survive and fail the check (exit 1).
+ECO_MUTANTS_DIR = $(ECO_DIR)/hand_mutants
+ECO_MUTANTS = python3 eco/hand_mutants.py --src $(ECO_SRC) --jobs 2 --threads $(ECO_BENCH_THREADS)
+
+eco-hand-mutants: eco-src
+	$(ECO_MUTANTS) --out $(ECO_MUTANTS_DIR)
+
+eco-hand-mutants-bad: eco-src
+	$(ECO_MUTANTS) --out $(ECO_MUTANTS_DIR)_bad --with-noop --only noop; \
+	  status=$$?; test $$status -eq 1 || { echo "expected exit 1, got $$status"; false; }
