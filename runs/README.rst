@@ -48,4 +48,5 @@ eco-checks-1     revision 2 layout   own checks      \-    \-     \-    \-      
 eco-2            revision 2 layout   sign-off (OPEN) +31.4 0      +4.1  0        0   6,574      7ba085b
 eco-3            reservation gate    sign-off (PASS) +31.4 0      +4.1  0        0   6,574      91823b7
 release-1.3      reservation gate    release         +31.4 0      +4.1  0        0   6,574      9281d40
+eco-bench-2      reservation gate    bench, mutants  \-    \-     \-    \-       \-  \-         7654057
 ================ =================== =============== ===== ====== ===== ======== === ========== =======

@@ -107,7 +107,8 @@ pacer's four queue_space inputs in the top level. The patch now puts the
 hold into the slot reservation product inside the pacer, where the layout
 gates it (runs/eco-3.rst); the function is the same, and the sign-off runs
 of runs/eco-3.rst repeat the bench, mutants and coverage on the new form.
-The mutants by hand above were not run again.
+The mutants by hand above were run again on the present form by a
+script (runs/eco-bench-2.rst).
 
 Other checks
 ------------
