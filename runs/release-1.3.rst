@@ -18,42 +18,44 @@ candidate's.
 Runs
 ----
 
-A clean clone of 91823b7, at eight threads, rebuilt both layouts and ran
-``make signoff``, which signs off each configuration and runs its own
-checks. The clone was then moved to 9281d40, whose two commits change only
-the views check's proof of the netlist (tools/equiv.mk, mk/eco_views.mk,
-eco/rename_instances.py), which no step of ``make signoff`` reads, and the
-release runs and the views ran there.
+A clean clone of 9281d40, on a machine set up anew and with ../build as its
+build folder, ran every step below in one script at eight threads, one
+after the other, and kept each step's exit status. Continuous integration
+and the bench builds of runs/eco-bench-2.rst ran beside the first two
+steps, which is why they took longer than before.
 
-============================================== ======== ======================================
-Run                                            Minutes  Verdict
-============================================== ======== ======================================
-``make gds`` (release 1.2, synthesis to GDS)   11       built, final.def SHA-256 d6c37f1c...,
-                                                        as release 1.2
-``make eco-layout`` (revision 2)               21       built, final.def SHA-256 9878f7f4...,
-                                                        as the first candidate
-``make signoff``: both sign-off runs and       62       release 1.2 SIGNOFF PASS (29 checks);
-both configurations' own checks                         revision 2 SIGNOFF PASS (30 checks,
-                                                        record included); every own check
-                                                        passed and refused its damaged inputs
-``signoff run signoff/cdu.toml --release``     16       SIGNOFF PASS, 29 checks, release bars
-``signoff run signoff/cdu_eco.toml --release`` 12       SIGNOFF PASS, 30 checks, release bars
-``make eco-views`` and its checks: views       18       views built and read back, netlist
-check, netlist-bad, gds-compare, pins                   proved, damaged netlist refused, GDS
-                                                        compared by layer, pin table equal
-============================================== ======== ======================================
+============================================== ======== ====== ======================================
+Run                                            Minutes  Exit   Verdict
+============================================== ======== ====== ======================================
+``make gds`` (release 1.2, synthesis to GDS)   14       0      built, final.def SHA-256 d6c37f1c...,
+                                                               as release 1.2
+``make eco-layout`` (revision 2)               41       0      built, final.def SHA-256 9878f7f4...,
+                                                               as the first candidate
+``make signoff``: both sign-off runs and       117      0      release 1.2 SIGNOFF PASS (29 checks);
+both configurations' own checks                                revision 2 SIGNOFF PASS (30 checks);
+                                                               every own check passed and refused
+                                                               its damaged inputs
+``signoff run signoff/cdu.toml --release``     29       0      SIGNOFF PASS, 29 checks, release bars
+``signoff run signoff/cdu_eco.toml --release`` 27       0      SIGNOFF PASS, 30 checks, release bars
+``make eco-views`` and its checks: views       34       0      views built and read back, netlist
+check, netlist-bad, gds-compare, pins                          proved, damaged netlist refused, GDS
+                                                               compared by layer, pin table equal
+============================================== ======== ====== ======================================
 
-The script that ran the steps in turn was stopped while ``make signoff``
-ran, so as to move the clone to 9281d40 before the release runs, and the
-exit status of ``make signoff`` was therefore not kept; its log holds no
-failed sign-off check, no failed own check and no make error. The sign-off
-runs ended::
+The clone's git status was clean after the last step: the lane and spare
+tables that the own checks write equal the committed ones. The sign-off
+runs of ``make signoff`` ended::
 
     SIGNOFF PASS cdu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS cdu_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
+An earlier clean clone of 91823b7, on the machine before, gave the same
+verdicts and final.def files (``make signoff`` in 62 minutes, its exit
+status not kept, since the script that ran it was stopped to move the
+clone to 9281d40), and the two release runs passed there at 9281d40 too.
+
 Equivalence proved all 6,277 registers of revision 2 against its
-synthesis (393 s), the RTL comparison proved 6,245 and left the 32 bits of
+synthesis, the RTL comparison proved 6,245 and left the 32 bits of
 the pacing lane's multiply-add to its random runs, as for release 1.2, and
 frozen, goals and record passed. The revision's own checks read::
 
@@ -64,18 +66,21 @@ frozen, goals and record passed. The revision's own checks read::
     nets: 22 new, 192 existing with new wires, 214 in all
     clock and lane nets with new wires: none (the joined leaf clknet_leaf_9_cfg_clock included)
 
-and the lane tables that they regenerated equal the committed ones. Both
-release runs passed at 9281d40::
-
-    SIGNOFF PASS cdu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-    SIGNOFF PASS cdu_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
-
+and the lane tables that they regenerated equal the committed ones.
 signoff/pending is empty.
 
 Continuous integration ran ``bash .ci/run`` with an empty HOME in a fresh
-clone of 9281d40: 9 steps passed, none failed, in 12 minutes, the
-revision's bench under its own configuration included (and in a fresh
-clone of 91823b7: 9 passed, 13 minutes).
+clone of 9281d40 on the machine before: 9 steps passed, none failed, in 12
+minutes, the revision's bench under its own configuration included (and in
+a fresh clone of 91823b7: 9 passed, 13 minutes). On the new machine, a
+fresh clone of 8152e6a (records and the mutant script of
+runs/eco-bench-2.rst after 9281d40) passed 9 of 9 in 23 minutes with
+nothing else running (the bench 359 s, the early sign-off 438 s, the model
+comparison 194 s, the rest 393 s). That is about twice the time of the same
+run on the machine before, as the sign-off runs above took about twice as
+long as there (release 1.2's release run 29 minutes against 16). The CI
+bound of 20 minutes was met on the machine before and is not met on this
+one; ``make check`` runs its nine steps one after the other.
 
 Views
 -----
