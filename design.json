@@ -80,7 +80,8 @@
       "tb"
     ],
     "data": [
-      "tb/one_bank_cells.hex"
+      "tb/one_bank_cells.hex",
+      "tb/hold_cells.hex"
     ],
     "seconds": 40,
     "plusargs": [
@@ -93,7 +94,7 @@
       "+test=reset_rx0",
       "+test=reset_rx1",
       "+test=reset_core",
-      "+test=reset_cfg",
+      "+test=hold +expected_cells=build/eco/src/tb/hold_cells.hex",
       "+test=errors",
       "+test=registers"
     ]

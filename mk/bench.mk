@@ -22,10 +22,11 @@ bench-wrap: bench-build
 # REFERENCE MODEL AGAINST THE PINS
 # The runs whose cells all reach the core are repeated with the cell trace, and the model must
 # emit the same cells on each TX port in the same order. The comparison must then fail with the
-# model's former search, which looked for a new candidate every cycle, and on a trace that has
-# lost one TX cell.
+# model's former search, which looked for a new candidate every cycle, on a trace that has
+# lost one TX cell, and on the hold run with every change of EMIT_HOLD one cycle early or late
+# in the model.
 COMPARE_DIR = $(BENCH_DIR)/compare
-COMPARE_RUNS = workload latency one_bank one_dest hot_queue distance registers
+COMPARE_RUNS = workload latency one_bank one_dest hot_queue distance registers hold
 COMPARE_LOGS = $(addprefix $(COMPARE_DIR)/,$(addsuffix .log,$(COMPARE_RUNS)))
 
 bench-compare: bench-build
@@ -40,20 +41,31 @@ bench-compare: bench-build
 	sed '0,/^TRACE tx 1 /{//d}' $(COMPARE_DIR)/one_bank.log > $(COMPARE_DIR)/one_bank_damaged.log
 	! python3 scripts/compare_model.py $(COMPARE_DIR)/one_bank_damaged.log > $(COMPARE_DIR)/damaged.txt
 	tail -1 $(COMPARE_DIR)/damaged.txt
+	for shift in -1 1; do \
+	  ! python3 scripts/compare_model.py --hold-shift $$shift $(COMPARE_DIR)/hold.log > $(COMPARE_DIR)/hold_shift$$shift.txt || exit 1; \
+	  echo "hold $$shift cycle: $$(tail -1 $(COMPARE_DIR)/hold_shift$$shift.txt)"; \
+	done
 
-# EXPECTED CELLS OF ONE_BANK
-# The one_bank run holds every TX cell to the reference model's, in order and cycle. The file
-# comes from a trace of the run and the model. bench-cells writes it again. bench-cells-check
-# requires the committed file to equal a fresh one, the run to pass with it, and the run to fail
-# on a copy in which one cell leaves two cycles late.
+# EXPECTED CELLS OF ONE_BANK AND HOLD
+# The one_bank and hold runs hold every TX cell to the reference model's, in order and cycle.
+# Each file comes from a trace of its run and the model. bench-cells writes them again.
+# bench-cells-check requires the committed files to equal fresh ones, the runs to pass with
+# them, and the runs to fail on a copy in which one cell leaves two cycles late, and the hold
+# run also on files whose changes of EMIT_HOLD reach the model a cycle early or late. The hold
+# file's header names the target that wrote it while revision 2 was a patch (eco-bench-cells);
+# the file is unchanged since, so the generator keeps that line.
 CELLS_DIR = $(BENCH_DIR)/cells
 CELLS_FILE = tb/one_bank_cells.hex
 CELLS_RUN = $(BENCH_DIR)/cdu_tb +test=one_bank +period_ns=0.941176
+HOLD_FILE = tb/hold_cells.hex
+HOLD_RUN = $(BENCH_DIR)/cdu_tb +test=hold +period_ns=0.941176
 
 bench-cells: bench-build
 	mkdir -p $(CELLS_DIR)
 	$(CELLS_RUN) +trace +no_expected_cells > $(CELLS_DIR)/trace.log 2>&1
 	python3 scripts/expected_cells.py $(CELLS_DIR)/trace.log $(CELLS_FILE)
+	$(HOLD_RUN) +trace +no_expected_cells > $(CELLS_DIR)/hold_trace.log 2>&1
+	python3 scripts/expected_cells.py --run hold $(CELLS_DIR)/hold_trace.log $(HOLD_FILE)
 
 bench-cells-check: bench-build
 	mkdir -p $(CELLS_DIR)
@@ -65,3 +77,16 @@ bench-cells-check: bench-build
 	python3 scripts/expected_cells.py --move-cell 3000 $(CELLS_DIR)/trace.log $(CELLS_DIR)/moved.hex > /dev/null
 	$(CELLS_RUN) +expected_cells=$(CELLS_DIR)/moved.hex > $(CELLS_DIR)/moved.log 2>&1; \
 	  grep -m1 '^ERROR' $(CELLS_DIR)/moved.log; grep -qx 'BENCH FAIL' $(CELLS_DIR)/moved.log
+	$(HOLD_RUN) +trace +no_expected_cells > $(CELLS_DIR)/hold_trace.log 2>&1
+	python3 scripts/expected_cells.py --run hold $(CELLS_DIR)/hold_trace.log $(CELLS_DIR)/hold_fresh.hex > $(CELLS_DIR)/hold_fresh.txt
+	cmp $(CELLS_DIR)/hold_fresh.hex $(HOLD_FILE)
+	$(HOLD_RUN) > $(CELLS_DIR)/hold_compared.log 2>&1; grep -qx 'BENCH PASS' $(CELLS_DIR)/hold_compared.log
+	grep 'compared with the model' $(CELLS_DIR)/hold_compared.log
+	python3 scripts/expected_cells.py --run hold --move-cell 3000 $(CELLS_DIR)/hold_trace.log $(CELLS_DIR)/hold_moved.hex > /dev/null
+	$(HOLD_RUN) +expected_cells=$(CELLS_DIR)/hold_moved.hex > $(CELLS_DIR)/hold_moved.log 2>&1; \
+	  grep -m1 '^ERROR' $(CELLS_DIR)/hold_moved.log; grep -qx 'BENCH FAIL' $(CELLS_DIR)/hold_moved.log
+	for shift in -1 1; do \
+	  python3 scripts/expected_cells.py --run hold --hold-shift $$shift $(CELLS_DIR)/hold_trace.log $(CELLS_DIR)/hold_shift$$shift.hex > /dev/null || exit 1; \
+	  $(HOLD_RUN) +expected_cells=$(CELLS_DIR)/hold_shift$$shift.hex > $(CELLS_DIR)/hold_shift$$shift.log 2>&1; \
+	  grep -m1 '^ERROR' $(CELLS_DIR)/hold_shift$$shift.log; grep -qx 'BENCH FAIL' $(CELLS_DIR)/hold_shift$$shift.log || exit 1; \
+	done

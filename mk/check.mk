@@ -33,7 +33,7 @@ check:
 ci: check
 
 # SIGN-OFF OF THE FUNCTION
-# Mutants and coverage may stay open while their misses are listed in signoff/pending, so
+# Mutants and coverage may stay open while their misses are listed in tb/pending, so
 # the verdict in the report must be PARTIAL or OPEN.
 CI_FUNCTION_DIR = $(CI_DIR)/signoff-function
 ci-function:

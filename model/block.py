@@ -2,7 +2,8 @@ from collections import Counter, defaultdict, deque
 from dataclasses import dataclass
 
 from .cell import GRANT, KIND_NAMES, REQUEST, port_of
-from .entry import ARRIVAL, COUNT_MAX, FRACTION_BITS, FUSED, PACING, EntryState, Operation, Outcome
+from .entry import (ARRIVAL, COUNT_MAX, FRACTION_BITS, FUSED, NUM_PROFILES, PACING, EntryState, Operation, Outcome,
+                    Profile)
 
 ROWS = 128
 FORWARD_STAGE = 4
@@ -89,6 +90,8 @@ class BlockModel:
         self.refreshes = []                      # (cycle, dest, how the refresh was served)
         self.refresh_waiting = None              # cycle since which a forced refresh waits for FIFO room
         self.changes = []                        # (cycle, what, profile index, value), in cycle order
+        self.hold = False                        # CTRL.EMIT_HOLD as the slot reservation sees it
+        self.hold_changes = deque()              # (cycle, value), in cycle order
 
         # OUTPUT QUEUES AND TX
         self.queues = {(port, kind): deque() for port in (0, 1) for kind in (REQUEST, GRANT)}
@@ -125,6 +128,19 @@ class BlockModel:
 
     def change_source(self, cycle, source):
         self._change(cycle, "source", None, source)
+
+    def change_hold(self, cycle, value):
+        if self.hold_changes and cycle < self.hold_changes[-1][0]:
+            raise ValueError(f"hold change at cycle {cycle} is out of order")
+        self.hold_changes.append((cycle, bool(value)))
+
+    def reset_registers(self, cycle, hold_cycle=None):
+        # The cfg reset returns SRC_ID, the profiles and the hold to their reset values, and the
+        # core runs on
+        self.change_source(cycle, 0)
+        for index in range(NUM_PROFILES):
+            self.change_profile(cycle, index, Profile())
+        self.change_hold(cycle if hold_cycle is None else hold_cycle, False)
 
     def _change(self, cycle, what, index, value):
         if self.changes and cycle < self.changes[-1][0]:
@@ -243,16 +259,25 @@ class BlockModel:
         self.refresh_due = None
 
     def _registers_at(self, cycle):
-        # A profile write reaches every operation whose S2 is after it, and SRC_ID every one whose S4 is
-        while self.changes:
-            change, what, index, value = self.changes[0]
-            if change >= cycle + (2 if what == "profile" else 4):
-                break
-            self.changes.pop(0)
-            if what == "profile":
+        # A register written at the edge that starts cycle W is seen in W and later. A profile reaches
+        # every operation whose S2 is in W or later, and SRC_ID every one whose S5 is, where the cell
+        # is written. Each kind keeps its own order, and one kind never waits for another.
+        kept = []
+        for change in self.changes:
+            when, what, index, value = change
+            if kept and any(held[1] == what for held in kept) or when > cycle + (2 if what == "profile" else 5):
+                kept.append(change)
+            elif what == "profile":
                 self.state.profiles[index] = value
             else:
                 self.state.src_id = value
+        self.changes = kept
+
+    def _hold_at(self, cycle):
+        # The slot reservation at S1 sees the hold from the cycle that the write's edge starts
+        while self.hold_changes and self.hold_changes[0][0] <= cycle:
+            self.hold = self.hold_changes.popleft()[1]
+        return self.hold
 
     def _start_pacing(self, cycle, dest, reason, arrival):
         bank, row = self.bank_of(dest), dest // self.num_banks
@@ -271,7 +296,7 @@ class BlockModel:
         start, dest, reason, arrival = self.starting.pop(cycle)
         port = port_of(dest)
         keys = [(port, REQUEST), (port, GRANT)]
-        slot = all(self.committed[key] < QUEUE_DEPTH for key in keys)
+        slot = all(self.committed[key] < QUEUE_DEPTH for key in keys) and not self._hold_at(cycle)
         if slot:
             for key in keys:
                 self.reserve_next[key] += 1

@@ -284,6 +284,7 @@ module cdu #(
   wire                   slot_port;
   wire                   slot_reserved;
   wire [3:0]             queue_space;
+  wire                   emit_hold;
   wire [3:0]             queue_reserve;
   wire                   arrival_flag_set;
   wire                   arrival_write;
@@ -324,6 +325,7 @@ module cdu #(
     .flight_row       (flight_row),
     .slot_port        (slot_port),
     .queue_space      (queue_space),
+    .emit_hold        (emit_hold),
     .slot_reserved    (slot_reserved),
     .queue_reserve    (queue_reserve),
     .arrival_set      (arrival_flag_set),
@@ -575,6 +577,7 @@ module cdu #(
     .rready          (s_axi_rready),
     .irq             (irq),
     .src_id          (source_id),
+    .emit_hold       (emit_hold),
     .profile_rate    (profile_rate),
     .profile_ceiling (profile_ceiling),
     .core_ready      (core_ready),

@@ -29,6 +29,7 @@ module cdu_axi_regs #(
   input          rready,
   output         irq,
   output [11:0]  src_id,
+  output         emit_hold,
   output [511:0] profile_rate,
   output [255:0] profile_ceiling,
   input          core_ready,
@@ -45,7 +46,7 @@ module cdu_axi_regs #(
 /* verilator lint_on UNUSEDSIGNAL */
 /* verilator lint_on UNUSEDPARAM */
 
-  localparam [31:0] BLOCK_ID = 32'h43445501;
+  localparam [31:0] BLOCK_ID = 32'h43445502;
 
   // WRITE CHANNEL
   reg write_ready;
@@ -77,23 +78,28 @@ module cdu_axi_regs #(
 
   // CONTROL REGISTERS
   reg [11:0] source_id;
+  reg        emission_hold;
   reg [3:0]  irq_enable;
 
   always @(posedge cfg_clk) begin
     if (cfg_reset) begin
       source_id <= 12'h000;
+      emission_hold <= 1'b0;
       irq_enable <= 4'h0;
     end else if (write_fire) begin
       if (write_word == 10'h001 && wstrb[0])
         source_id[7:0] <= wdata[7:0];
-      if (write_word == 10'h001 && wstrb[1])
+      if (write_word == 10'h001 && wstrb[1]) begin
         source_id[11:8] <= wdata[11:8];
+        emission_hold <= wdata[12];
+      end
       if (write_word == 10'h004 && wstrb[0])
         irq_enable <= wdata[3:0];
     end
   end
 
   assign src_id = source_id;
+  assign emit_hold = emission_hold;
 
   // PROFILES
   genvar index;
@@ -223,7 +229,7 @@ module cdu_axi_regs #(
     if (read_word == 10'h000)
       read_value = BLOCK_ID;
     else if (read_word == 10'h001)
-      read_value = {20'd0, source_id};
+      read_value = {19'd0, emission_hold, source_id};
     else if (read_word == 10'h002)
       read_value = {31'd0, core_ready};
     else if (read_word == 10'h003)

@@ -39,6 +39,7 @@ module cdu_pacer #(
   // SLOT RESERVATION AT S1
   input                        slot_port,
   input  [3:0]                 queue_space,        // index {port, kind}
+  input                        emit_hold,          // CTRL.EMIT_HOLD: no slot is reserved
   output                       slot_reserved,
   output [3:0]                 queue_reserve,
 
@@ -333,7 +334,8 @@ module cdu_pacer #(
   end
 
   // SLOT RESERVATION AT S1
-  assign slot_reserved = flight_valid[0] & queue_space[{slot_port, 1'b0}] & queue_space[{slot_port, 1'b1}];
+  // While CTRL.EMIT_HOLD is set, no slot is reserved, as if the port's queues were full.
+  assign slot_reserved = flight_valid[0] & ~emit_hold & queue_space[{slot_port, 1'b0}] & queue_space[{slot_port, 1'b1}];
   assign queue_reserve = {{2{slot_reserved & slot_port}}, {2{slot_reserved & ~slot_port}}};
 
   // PENDING FLAGS

@@ -18,6 +18,7 @@ KIND_CODES = {0b01: REQUEST, 0b10: GRANT}
 REG_CTRL = 0x004
 REG_PROFILE = 0x100
 PROFILE_RESET = 0x00FF1000
+EMIT_HOLD = 1 << 12
 
 # The port writes its FIFO at the rising edge that ends the forwarded cycle. Two synchronizer
 # stages later the merge stage reads the cell, and it is at S0 in the next cycle.
@@ -30,7 +31,7 @@ class TraceError(Exception):
 
 
 def read_trace(path):
-    trace = {"release": None, "rx": [], "tx": {0: [], 1: []}, "writes": [], "verdict": None}
+    trace = {"release": None, "rx": [], "tx": {0: [], 1: []}, "writes": [], "cfg_resets": [], "verdict": None}
     with open(path) as stream:
         for line_number, line in enumerate(stream, 1):
             words = line.split()
@@ -48,6 +49,8 @@ def read_trace(path):
                     trace["rx"].append((int(fields[1]), int(fields[0]), int(fields[2]), int(fields[3], 16)))
                 elif kind == "tx" and len(fields) == 3:
                     trace["tx"][int(fields[0])].append((int(fields[1]), int(fields[2], 16)))
+                elif kind == "cfg_reset" and len(fields) == 1:
+                    trace["cfg_resets"].append(int(fields[0]))
                 elif kind == "write" and len(fields) == 4:
                     trace["writes"].append((int(fields[0]), int(fields[1], 16), int(fields[2], 16),
                                             int(fields[3], 16)))
@@ -66,19 +69,34 @@ def core_time(trace, cycle):
     return cycle - trace["release"] - RESET_EDGES
 
 
-def build_model(trace, crossing, tx_phase, rules=None):
+def reset_values():
+    return {REG_CTRL: 0, **{REG_PROFILE + 4 * index: PROFILE_RESET for index in range(NUM_PROFILES)}}
+
+
+def build_model(trace, crossing, tx_phase, rules=None, hold_shift=0):
     rules = rules or Rules()
     rules.tx_phase = tx_phase
     model = BlockModel(rules=rules)
-    registers = {REG_CTRL: 0, **{REG_PROFILE + 4 * index: PROFILE_RESET for index in range(NUM_PROFILES)}}
-    for cycle, address, data, strobe in trace["writes"]:
+    registers = reset_values()
+
+    # A cfg reset reaches the registers at the cycle that the trace gives, like a write
+    events = [(cycle, 1, address, data, strobe) for cycle, address, data, strobe in trace["writes"]]
+    events += [(cycle, 0, None, None, None) for cycle in trace["cfg_resets"]]
+    for cycle, is_write, address, data, strobe in sorted(events, key=lambda event: (event[0], event[1])):
+        if not is_write:
+            registers = reset_values()
+            model.reset_registers(core_time(trace, cycle), core_time(trace, cycle) + hold_shift)
+            continue
         address &= ~0x3
         if address not in registers:
             continue
         mask = sum(0xFF << (8 * lane) for lane in range(4) if strobe >> lane & 1)
+        hold_before = registers[REG_CTRL] & EMIT_HOLD
         registers[address] = (registers[address] & ~mask) | (data & mask)
         if address == REG_CTRL:
             model.change_source(core_time(trace, cycle), registers[address] & 0xFFF)
+            if registers[address] & EMIT_HOLD != hold_before:
+                model.change_hold(core_time(trace, cycle) + hold_shift, registers[address] & EMIT_HOLD)
         else:
             model.change_profile(core_time(trace, cycle), (address - REG_PROFILE) // 4,
                                  Profile.from_register(registers[address]))
@@ -136,11 +154,11 @@ def queue_order(words):
     return queues
 
 
-def check_run(path, rules, report):
+def check_run(path, rules, report, hold_shift=0):
     trace = read_trace(path)
     if trace["verdict"] != "PASS":
         raise TraceError(f"the bench run did not pass ({trace['verdict']})")
-    model = build_model(trace, CROSSING, TX_PHASE, rules)
+    model = build_model(trace, CROSSING, TX_PHASE, rules, hold_shift)
     result = compare(trace, model)
     passed = True
     delays = set()
@@ -172,6 +190,8 @@ def main(argv=None):
                         help="run the model with each bank's candidate searched anew every cycle")
     parser.add_argument("--no-fused-set", action="store_true",
                         help="run the model without the flag set of a fused arrival at S0")
+    parser.add_argument("--hold-shift", type=int, default=0, metavar="CYCLES",
+                        help="let every change of EMIT_HOLD reach the model this many core cycles late")
     arguments = parser.parse_args(argv)
 
     passed = True
@@ -182,7 +202,7 @@ def main(argv=None):
         rules = Rules(kept_candidate=not arguments.scan_every_cycle,
                       fused_arrival_sets_flag=not arguments.no_fused_set)
         try:
-            ok, cells, run_delays = check_run(path, rules, print)
+            ok, cells, run_delays = check_run(path, rules, print, arguments.hold_shift)
         except (OSError, TraceError, ValueError, AssertionError, RuntimeError) as error:
             print(f"  error: {error}")
             ok, cells, run_delays = False, 0, set()

@@ -77,7 +77,7 @@ module reset_tb;
   cdu dut (.*);
 
   // CONTROL OUTPUTS
-  // Read data is left out: it is only defined while s_axi_rvalid is high.
+  // Read data counts only while s_axi_rvalid is high, since it is defined only then.
   function automatic string unknown_outputs();
     string names = "";
     if ($isunknown(tx0_clk)) names = {names, " tx0_clk"};
@@ -93,6 +93,7 @@ module reset_tb;
     if ($isunknown(s_axi_arready)) names = {names, " s_axi_arready"};
     if ($isunknown(s_axi_rresp)) names = {names, " s_axi_rresp"};
     if ($isunknown(s_axi_rvalid)) names = {names, " s_axi_rvalid"};
+    if (s_axi_rvalid === 1'b1 && $isunknown(s_axi_rdata)) names = {names, " s_axi_rdata"};
     if ($isunknown(irq)) names = {names, " irq"};
     if ($isunknown(scan_out)) names = {names, " scan_out"};
     return names;
@@ -196,12 +197,14 @@ module reset_tb;
     phase = "all resets released";
     repeat (SETTLE) @(posedge core_clk);
     armed = 1'b1;
+    axi_read(12'h004);
     axi_write(12'h004, 32'h0000_0123);
     axi_read(12'h000);
 
-    // Each reset alone, with an access after it
+    // Each reset alone, then a read of CTRL, whose bits reach no other port, and an access
     foreach (reset_names[index]) begin
       pulse_reset(reset_names[index]);
+      axi_read(12'h004);
       axi_write(12'h010, 32'h0000_000f);
       axi_read(12'h008);
     end
