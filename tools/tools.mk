@@ -52,4 +52,3 @@ equivalence = eqcheck --config $(1)
 
 -include tools/scan.mk
 -include tools/equiv.mk
--include tools/eco_like.mk
