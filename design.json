@@ -94,7 +94,7 @@
       "+test=reset_rx0",
       "+test=reset_rx1",
       "+test=reset_core",
-      "+test=hold +expected_cells=build/eco/src/tb/hold_cells.hex",
+      "+test=hold",
       "+test=errors",
       "+test=registers"
     ]

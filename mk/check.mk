@@ -9,7 +9,7 @@ CI_RESULTS = $(CI_DIR)/steps.txt
 # layout that make signoff builds. The sign-off command gets its own.
 CI_THREADS ?= 4
 CI_SIGNOFF = signoff run signoff/cdu.toml -j $(CI_THREADS)
-CI_STEPS = function model compare eco flow equivalence early floorplan reset
+CI_STEPS = function model compare flow equivalence early floorplan reset
 CI_PLACED_STEPS = equivalence early floorplan reset
 CI_MAKE = $(MAKE) --no-print-directory
 
@@ -40,16 +40,6 @@ ci-function:
 	$(CI_SIGNOFF) --only lock,design,bench,mutants,coverage --out $(CI_FUNCTION_DIR)
 	python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' $(CI_FUNCTION_DIR)/report.json \
 	  | grep -x -E 'PARTIAL|OPEN'
-
-# REVISION 2
-# The patched copy's design and bench under the revision's own configuration. Mutants and
-# coverage of the copy run outside CI, so the verdict must be PARTIAL.
-CI_ECO_DIR = $(CI_DIR)/signoff-eco
-ci-eco:
-	$(CI_MAKE) eco-src
-	signoff run signoff/cdu_eco.toml --only lock,design,bench -j $(CI_THREADS) --out $(CI_ECO_DIR)
-	python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' $(CI_ECO_DIR)/report.json \
-	  | grep -x PARTIAL
 
 # REFERENCE MODEL
 ci-model:

@@ -7,7 +7,7 @@ VIEWS_DIR = build/views
 
 # Another layout can be handed over by naming its folder and netlist, for which the flow has
 # no rule. The view scripts read their layout from build/pnr, so such a make runs in a tree
-# whose build/pnr is that layout (mk/eco_views.mk).
+# whose build/pnr is that layout.
 VIEWS_PNR_DIR ?= $(PNR_DIR)
 VIEWS_SYNTH_NETLIST ?= $(SYNTH_NETLIST)
 
