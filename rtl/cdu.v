@@ -346,6 +346,7 @@ module cdu #(
   ) u_banks (
     .clk                  (core_clock),
     .reset                (core_reset),
+    .scan_en              (scan_en),
     .core_ready           (core_ready),
     .read_enable          (read_enable),
     .read_row             (read_row),
@@ -502,6 +503,7 @@ module cdu #(
       cdu_out_queue u_queue (
         .clk        (core_clock),
         .reset      (core_reset),
+        .scan_en    (scan_en),
         .reserve    (queue_reserve[queue]),
         .cancel     (queue_cancel[queue]),
         .has_space  (queue_space[queue]),

@@ -5,6 +5,7 @@ module cdu_bank_array #(
 ) (
   input                    clk,
   input                    reset,
+  input                    scan_en,
   output                   core_ready,
 
   // S0 READS
@@ -82,6 +83,7 @@ module cdu_bank_array #(
 
       cdu_bank_ram u_bank (
         .clk          (clk),
+        .test_enable  (scan_en),
         .read_enable  (read_enable[bank]),
         .read_row     (read_row[bank*7 +: 7]),
         .read_data    (read_data[bank*64 +: 64]),

@@ -2,6 +2,7 @@
 module cdu_out_queue (
   input         clk,
   input         reset,
+  input         scan_en,
 
   // SLOTS
   input         reserve,
@@ -84,6 +85,7 @@ module cdu_out_queue (
 
   cdu_queue_ram u_storage (
     .clk           (clk),
+    .test_enable   (scan_en),
     .read_enable   (read_now),
     .read_address  (read_pointer),
     .read_data     (read_data),
