@@ -47,7 +47,7 @@ $(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/floorplan.sum
 floorplan: $(PNR_DIR)/1_floorplan.odb
 
 # GLOBAL PLACEMENT
-$(PNR_DIR)/global.sum: $(PNR_DIR)/1_floorplan.odb $(FLOW_COMMON) flow/global.tcl flow/spares.tcl flow/spare_plan.tcl $(SCAN_SCRIPTS) FORCE
+$(PNR_DIR)/global.sum: $(PNR_DIR)/1_floorplan.odb $(FLOW_COMMON) flow/global.tcl flow/macro_gates.tcl flow/spares.tcl flow/spare_plan.tcl $(SCAN_SCRIPTS) FORCE
 	$(checksums)
 
 $(PNR_DIR)/2_global.odb: $(PNR_DIR)/global.sum

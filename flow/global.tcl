@@ -13,6 +13,10 @@ if {[file exists flow/scan_swap.tcl]} {
 source flow/timing.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# REGISTER FILE CLOCK GATES
+source flow/macro_gates.tcl
+place_macro_gates
+
 # FIRST PLACEMENT
 global_placement -timing_driven -density $place_density
 

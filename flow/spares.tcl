@@ -62,7 +62,7 @@ set group_width [tcl::mathfunc::max {*}$row_widths]
 proc group_fits {x y} {
   set box [list $x $y [expr {$x + $::group_width}] [expr {$y + 2 * $::row_height}]]
   if {[spare_forbidden $::plan $box] ne ""} { return "" }
-  if {![row_free $y $x [lindex $box 2]] || ![row_free [lindex $box 3] $x [lindex $box 2]]} { return "" }
+  if {![row_free $y $x [lindex $box 2]] || ![row_free [expr {$y + $::row_height}] $x [lindex $box 2]]} { return "" }
   return [spare_region $::plan [expr {$x + $::group_width / 2}] [expr {$y + $::row_height}]]
 }
 

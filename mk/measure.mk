@@ -21,7 +21,7 @@ endef
 
 measure_default_goal := $(.DEFAULT_GOAL)
 
-.PHONY: lanes clocks targets measure-bad
+.PHONY: lanes clocks targets gate-enables measure-bad
 
 # The table in runs/ is written even when a lane misses its budget, and the
 # target then fails.
@@ -55,6 +55,16 @@ targets:
 	$(call measure,scripts/design_targets.tcl,$(MEASURE_DIR)/cells.log,STAGE=placed DEF=$(MEASURE_DEF)) || status=1; \
 	exit $$status
 
+# REGISTER FILE CLOCK GATE ENABLES
+# Setup at each macro clock gate's enable at SS, beside the macro input that
+# takes the same enable. Before the clock tree the gate's own delay to the
+# macro pin must stay on top (GATE_ALLOWANCE_PS).
+GATE_ALLOWANCE_PS ?= 0
+gate-enables:
+	$(call require_database,$(MEASURE_DEF))
+	@mkdir -p $(MEASURE_DIR)
+	@$(call measure,scripts/gate_enables.tcl,$(MEASURE_DIR)/gate_enables-SS.log,CORNER=SS DEF=$(MEASURE_DEF) GATE_ALLOWANCE_PS=$(GATE_ALLOWANCE_PS))
+
 # BAD INPUTS
 # Every measurement must fail against limits that no layout meets, and the
 # lane table must refuse a layout in which one lane lost a capture flop.
@@ -78,6 +88,7 @@ measure-bad:
 	@sed -f tests/cases/lane_unhooked.sed $(MEASURE_DEF) > $(MEASURE_BAD_DIR)/unhooked.def
 	@! cmp -s $(MEASURE_DEF) $(MEASURE_BAD_DIR)/unhooked.def || { echo "tests/cases/lane_unhooked.sed changed nothing"; exit 1; }
 	@$(call measure_refused,OUT_DIR=$(MEASURE_BAD_DIR) CORNER=SS DEF=$(MEASURE_BAD_DIR)/unhooked.def,scripts/lane_table.tcl,$(MEASURE_BAD_DIR)/lanes-unhooked.log,FLOW FAIL)
+	@$(call measure_refused,OUT_DIR=$(MEASURE_BAD_DIR) CORNER=SS DEF=$(MEASURE_DEF) GATE_ALLOWANCE_PS=1000,scripts/gate_enables.tcl,$(MEASURE_BAD_DIR)/gate_enables.log,^FAIL)
 	@echo "every measurement refused its bad input"
 
 .DEFAULT_GOAL := $(measure_default_goal)

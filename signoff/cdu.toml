@@ -38,6 +38,12 @@ reason = "scan flops are swapped after the floorplan and stitched after the firs
 [power]
 workload = "test=workload"
 
+# Release 2.0 gates each register file port clock by its own enable. The goal
+# holds the power on the workload run above, with no narrower window.
+[[goal]]
+figure = "power_mw"
+max = 95
+
 # CLOCK DOMAIN CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
@@ -78,3 +84,4 @@ what = "unread_input"
 names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]",
          "s_axi_wstrb[3]"]
 reason = "address bits 1:0 are ignored and no register has a writable bit in 31:24, as the register map states"
+
