@@ -17,8 +17,8 @@ NUM_BANKS ?=
 # new date.
 define checksums
 @mkdir -p $(@D)
-@sha256sum $(filter-out FORCE,$^) > $@.new
-@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+@sha256sum $(filter-out FORCE,$^) > $@.new.$$$$ && \
+  if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 endef
 
 FLOW_COMMON = flow/settings.tcl flow/checks.tcl flow/load.tcl flow/lefs.tcl flow/timing.tcl constraints/func.sdc constraints/common.sdc

@@ -1,16 +1,19 @@
 # CONTINUOUS INTEGRATION
-# A failed step does not stop the later ones, but the checks of the placed design are
-# skipped when the flow failed. Each step leaves its log in $(CI_DIR), and its verdict and
-# seconds in $(CI_RESULTS), which the CI script counts.
+# The steps that need no layout run side by side with the flow, and the checks of the placed
+# design run side by side once the flow has passed, or are skipped when it failed. Each step
+# runs at a fixed thread count: the flow at the Makefile's (8, so that CI builds the layout
+# that make signoff builds), the function's sign-off at CI_THREADS (4), the bench build at
+# CI_BENCH_THREADS (2) and the model's tests on one core, 15 in all. Each step leaves its log
+# in $(CI_DIR), and its verdict and seconds in $(CI_RESULTS), which the CI script counts.
 check_default_goal := $(.DEFAULT_GOAL)
 CI_DIR = build/ci
 CI_RESULTS = $(CI_DIR)/steps.txt
-# The flow keeps the Makefile's fixed thread count, so that CI builds the
-# layout that make signoff builds. The sign-off command gets its own.
 CI_THREADS ?= 4
+CI_BENCH_THREADS ?= 2
 CI_SIGNOFF = signoff run signoff/cdu.toml -j $(CI_THREADS)
-CI_STEPS = function model compare flow equivalence early floorplan reset
+CI_FREE_STEPS = function model compare
 CI_PLACED_STEPS = equivalence early floorplan reset
+CI_STEPS = $(CI_FREE_STEPS) flow $(CI_PLACED_STEPS)
 CI_MAKE = $(MAKE) --no-print-directory
 
 .PHONY: check ci $(addprefix ci-,$(CI_STEPS))
@@ -18,17 +21,32 @@ CI_MAKE = $(MAKE) --no-print-directory
 check:
 	@mkdir -p $(CI_DIR)
 	@rm -f $(CI_RESULTS)
+	@start=$$(date +%s); \
+	run_step() { \
+	  begin=$$(date +%s); \
+	  if $(CI_MAKE) ci-$$1 > $(CI_DIR)/$$1.log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+	  echo "$$verdict $$1 $$(( $$(date +%s) - begin ))" | tee -a $(CI_RESULTS); \
+	  test $$verdict = PASS; \
+	}; \
+	for step in $(CI_FREE_STEPS); do run_step $$step & done; \
+	{ if run_step flow; then \
+	    for step in $(CI_PLACED_STEPS); do run_step $$step & done; wait; \
+	  else \
+	    for step in $(CI_PLACED_STEPS); do echo "SKIP $$step 0" | tee -a $(CI_RESULTS); done; \
+	  fi; } & \
+	wait; \
+	echo "all steps ended after $$(( $$(date +%s) - start )) s"
 	@for step in $(CI_STEPS); do \
-	  case " $(CI_PLACED_STEPS) " in \
-	    *" $$step "*) if grep -q '^FAIL flow ' $(CI_RESULTS); then \
-	                    echo "SKIP $$step 0" | tee -a $(CI_RESULTS); continue; fi ;; \
-	  esac; \
-	  start=$$(date +%s); \
-	  if $(CI_MAKE) ci-$$step > $(CI_DIR)/$$step.log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
-	  echo "$$verdict $$step $$(( $$(date +%s) - start ))" | tee -a $(CI_RESULTS); \
-	  if [ $$verdict = PASS ]; then tail -1 $(CI_DIR)/$$step.log; else tail -25 $(CI_DIR)/$$step.log; fi; \
+	  if grep -q "^PASS $$step " $(CI_RESULTS); then \
+	    echo "== $$step passed"; tail -1 $(CI_DIR)/$$step.log; \
+	  elif grep -q " $$step " $(CI_RESULTS); then \
+	    echo "== $$step did not pass"; test -f $(CI_DIR)/$$step.log && tail -25 $(CI_DIR)/$$step.log; \
+	  else \
+	    echo "MISSING $$step 0" | tee -a $(CI_RESULTS); \
+	  fi; \
 	done
 	@! grep -q -v '^PASS ' $(CI_RESULTS)
+	@test $$(grep -c '^PASS ' $(CI_RESULTS)) -eq $(words $(CI_STEPS))
 
 ci: check
 
@@ -47,8 +65,7 @@ ci-model:
 
 # MODEL AGAINST THE RTL
 ci-compare:
-	$(CI_MAKE) bench-compare
-	$(CI_MAKE) bench-cells-check
+	$(CI_MAKE) bench-compare bench-cells-check BENCH_THREADS=$(CI_BENCH_THREADS)
 
 # FLOW TO GLOBAL PLACEMENT
 # The stages fail on an unconstrained endpoint, a constraint that matches nothing, an
