@@ -161,12 +161,21 @@ set_propagated_clock [all_clocks]
 
 # TX LEAVES
 # The launch cluster of each TX port hangs on one leaf buffer, so that the
-# lanes and the forwarded clock differ only by local skew. The leaf is tapped
-# off the tree two levels above the leaf buffer that served most of the
-# cluster, which brings the TX leaf in one buffer earlier than the other
-# leaves and keeps the forwarded clock within its insertion budget.
-set tx_tap_levels 2
+# lanes and the forwarded clock differ only by local skew. The forwarded
+# clock leaves at the leaf's arrival plus about 125 ps at SS, so the leaf
+# must arrive well ahead of the other leaves to keep the port under its
+# insertion budget, but not so far ahead that it sets the skew of the tree.
+# Tapped two levels above the cluster's own leaf buffer, as in release 1.2,
+# the leaf came 17 ps later once the register file clock gates joined the
+# tree, and tx1_clk left at 425.5 ps. One level higher, a BUFx4f leaf
+# arrived at a good time but gave the flops 71 ps of clock slew, and the
+# derate on the slower clock-to-output left tx1's lanes 6.4 ps of setup.
+# So the leaf is tapped three levels above, through a small buffer at the
+# cluster that delays it in the shared part of the path, and stays a
+# BUFx12f, whose sharp edge keeps the lanes matched.
+set tx_tap_levels 3
 set leaf_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set delay_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 set hand_buffers {}
 foreach port {tx0 tx1} {
   set launch [launch_flops $port]
@@ -178,10 +187,15 @@ foreach port {tx0 tx1} {
     if {![string match clkbuf_* [$above getName]]} { break }
     set tap [[$above findITerm A] getNet]
   }
+  set delay [odb::dbInst_create $block $delay_master ${port}_launch_delay]
+  set delay_net [odb::dbNet_create $block ${port}_launch_delayed]
+  $delay_net setSigType CLOCK
+  [$delay findITerm A] connect $tap
+  [$delay findITerm Y] connect $delay_net
   set leaf [odb::dbInst_create $block $leaf_master ${port}_launch_leaf]
   set leaf_net [odb::dbNet_create $block ${port}_launch_clock]
   $leaf_net setSigType CLOCK
-  [$leaf findITerm A] connect $tap
+  [$leaf findITerm A] connect $delay_net
   [$leaf findITerm Y] connect $leaf_net
   foreach inst $launch {
     set iterm [$inst findITerm CLK]
@@ -190,8 +204,10 @@ foreach port {tx0 tx1} {
   }
   $leaf setLocation {*}[centroid $launch]
   $leaf setPlacementStatus PLACED
-  lappend hand_buffers $leaf
-  puts "$port launch leaf taps [$tap getName]"
+  $delay setLocation {*}[centroid $launch]
+  $delay setPlacementStatus PLACED
+  lappend hand_buffers $delay $leaf
+  puts "$port launch leaf taps [$tap getName] through [$delay getName]"
 }
 
 # TX LAUNCH OUTPUTS

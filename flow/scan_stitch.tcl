@@ -270,7 +270,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
 # SCAN ENABLE TREE
 # Every SE hangs on a buffer tree from scan_en, split by location into
-# clusters of at most 16 loads. Later repair may size or rebuild it.
+# clusters of at most 48 loads. scan_en is held constant in both modes, so
+# the tree is never timed and needs only to meet the slew limit. Later
+# repair may size or rebuild it.
 set enable_net [$block findNet scan_en]
 set enable_pins {}
 foreach inst $scan_flops {
@@ -298,11 +300,12 @@ proc split_by_location {items limit} {
 }
 
 set enable_buffer [$db findMaster BUFx4_ASAP7_75t_[vt_of [lindex $scan_flops 0]]]
+set enable_fanout 48
 set buffer_count 0
 set level 0
-while {[llength $enable_pins] > 16} {
+while {[llength $enable_pins] > $enable_fanout} {
   set next_pins {}
-  foreach cluster [split_by_location $enable_pins 16] {
+  foreach cluster [split_by_location $enable_pins $enable_fanout] {
     set buffer [odb::dbInst_create $block $enable_buffer scan_enable_buffer_$buffer_count]
     set net [odb::dbNet_create $block scan_enable_net_$buffer_count]
     set x 0

@@ -36,25 +36,37 @@ foreach cell [get_cells -filter "ref_name =~ fakeregfile*" *] {
       lappend slacks [get_property [lindex $path 0] slack]
     }
     lassign $slacks gate_slack macro_slack
+
+    # Clock arrivals at the gate and at the macro pin, once the tree exists
+    set delay ""
+    if {$tree_built} {
+      set gate_clock [get_pins [get_full_name $gate]/CLK]
+      set macro_clock [get_pins [get_full_name $cell]/$clock_pin]
+      set delay [expr {[lindex [arrival_of [arrivals $macro_clock] "core_clk ^ r" $macro_clock] 1] -
+                       [lindex [arrival_of [arrivals $gate_clock] "core_clk ^ r" $gate_clock] 1]}]
+    }
     set ok [expr {$gate_slack - $gate_allowance >= 0}]
     if {!$ok} { incr failures }
-    lappend rows [list [get_full_name $cell] $clock_pin [get_full_name $gate] $gate_slack $macro_slack $ok $buffers]
+    lappend rows [list [get_full_name $cell] $clock_pin [get_full_name $gate] $gate_slack $macro_slack $ok $buffers $delay]
   }
 }
 if {$gates != $core_macro_pins} { fail "$gates gated macro clock pins, not $core_macro_pins" }
 
 set file [open $table w]
-puts $file "macro,pin,gate,buffers_after_gate,enable_slack_ps,macro_input_slack_ps,meets"
+puts $file "macro,pin,gate,buffers_after_gate,gate_to_pin_ps,enable_slack_ps,macro_input_slack_ps,meets"
 foreach row [lsort -real -index 3 $rows] {
-  lassign $row macro pin gate gate_slack macro_slack ok buffers
-  puts $file [format "%s,%s,%s,%d,%.1f,%.1f,%s" $macro $pin $gate $buffers $gate_slack $macro_slack [expr {$ok ? "yes" : "no"}]]
+  lassign $row macro pin gate gate_slack macro_slack ok buffers delay
+  set delay [expr {$delay eq "" ? "-" : [format %.1f $delay]}]
+  puts $file [format "%s,%s,%s,%d,%s,%.1f,%.1f,%s" $macro $pin $gate $buffers $delay $gate_slack $macro_slack [expr {$ok ? "yes" : "no"}]]
 }
 close $file
 
 puts "measuring register file clock gate enables at $corner, clocks $clocks, parasitics $parasitics"
 foreach row [lrange [lsort -real -index 3 $rows] 0 9] {
-  lassign $row macro pin gate gate_slack macro_slack ok buffers
-  puts [format "%-40s %-4s enable %7.1f ps  macro input %7.1f ps  buffers after the gate %d" $macro $pin $gate_slack $macro_slack $buffers]
+  lassign $row macro pin gate gate_slack macro_slack ok buffers delay
+  set delay [expr {$delay eq "" ? "-" : [format %.1f $delay]}]
+  puts [format "%-40s %-4s enable %7.1f ps  macro input %7.1f ps  gate to pin %s ps through %d buffer" \
+    $macro $pin $gate_slack $macro_slack $delay $buffers]
 }
 puts [format "%s: %d of %d gate enables keep %g ps of slack or more at %s (%s)" \
   [expr {$failures ? "FAIL" : "PASS"}] [expr {$gates - $failures}] $gates $gate_allowance $corner $table]
