@@ -25,11 +25,13 @@ edge-check: $(SYNTH_NETLIST)
 # cycle before, while ren_in keeps the exact enable. In queue_write_off, the write gate of
 # queue 2 is held closed. Each copy must fail the check itself (exit 1) at its own pin alone,
 # whether or not its bench runs fail as well. Read again with bank 9's read gate taken as a
-# superset, the first copy must still fail on its missed edges. The netlist case takes bank
-# 9's read clock from before its gate.
+# superset, the first copy must still fail on its missed edges. The netlist cases take bank
+# 9's read clock from before its gate, and give queue 1's write gate a test enable tied low,
+# which would close it in shift.
 EDGES_CANDIDATE_DIR = $(EDGES_DIR)/registered_candidate
 EDGES_QUEUE_DIR = $(EDGES_DIR)/queue_write_off
 EDGES_NETLIST_DIR = $(EDGES_DIR)/netlist_ungated
+EDGES_SHIFT_DIR = $(EDGES_DIR)/netlist_shift_closed
 
 # $(call edges_damage,SED,OUT_DIR,FILES) copies rtl/ and fails when the script misses a file
 edges_damage = rm -rf $(2) && mkdir -p $(2)/rtl && cp rtl/*.v $(2)/rtl/ && \
@@ -66,4 +68,8 @@ edge-check-bad: $(SYNTH_NETLIST)
 	@mkdir -p $(EDGES_NETLIST_DIR) && sed -f tests/edges/netlist_ungated.sed $(SYNTH_NETLIST) > $(EDGES_NETLIST_DIR)/cdu.v
 	@! cmp -s $(SYNTH_NETLIST) $(EDGES_NETLIST_DIR)/cdu.v || { echo "netlist_ungated.sed changed nothing"; exit 1; }
 	@$(call edges_refused,--netlist $(EDGES_NETLIST_DIR)/cdu.v,$(EDGES_NETLIST_DIR)/check.txt,netlist: bank9\.rclk,driven by 0 clock-gate cells)
+	@echo "netlist_shift_closed:"
+	@mkdir -p $(EDGES_SHIFT_DIR) && sed -f tests/edges/netlist_shift_closed.sed $(SYNTH_NETLIST) > $(EDGES_SHIFT_DIR)/cdu.v
+	@! cmp -s $(SYNTH_NETLIST) $(EDGES_SHIFT_DIR)/cdu.v || { echo "netlist_shift_closed.sed changed nothing"; exit 1; }
+	@$(call edges_refused,--netlist $(EDGES_SHIFT_DIR)/cdu.v,$(EDGES_SHIFT_DIR)/check.txt,netlist: queue1\.wclk,not scan_en)
 	@echo "every damaged copy failed the edge check at its own pin"

@@ -282,6 +282,20 @@ def check_netlist(path, verdict):
         if len(found) != 1:
             verdict.check_failures.append(f"netlist: {label} is driven by {len(found)} clock-gate cells, "
                                           f"not exactly one ({' '.join(found) or 'none'})")
+
+    # OPEN IN SHIFT
+    # Each gate's test enable must be the scan_en port itself, which holds the gate open in
+    # shift. The synthesized netlist connects it directly, before any buffer is added.
+    by_name = {name: pins for cell, name, pins in instances}
+    for label, found in sorted(gates.items()):
+        for name in found:
+            bits = net_bits(by_name[name].get("SE", []))
+            net = bits[0] if len(bits) == 1 else ""
+            while net in aliases:
+                net = aliases[net]
+            if net != "scan_en":
+                verdict.check_failures.append(f"netlist: {label} gate {name} takes its test enable from "
+                                              f"'{net or 'nothing'}', not scan_en, so it may close in shift")
     return gates
 
 
