@@ -2,20 +2,20 @@ name,figure,value
 cdu,bench_arrivals_per_kcycle,1000
 cdu,bench_emissions_per_kcycle,1000
 cdu,bench_latency_cycles,14.51
-cdu,cell_area_um2,6574.3
+cdu,cell_area_um2,6572.07
 cdu,core_area_um2,20289.7
 cdu,die_area_um2,21592.8
-cdu,excepted_endpoints,13019
+cdu,excepted_endpoints,13022
 cdu,exceptions,21
-cdu,hold_slack_ns,0.007297
+cdu,hold_slack_ns,0.005012
 cdu,max_delays_ns,0.941176
 cdu,multicycles,-1
 cdu,period_ns,0.941176
-cdu,power_mw,176.99
-cdu,setup_slack_ns,0.012577
-cdu,synth_cells,38103
-cdu,timed_endpoints,17201
-cdu,wire_length_um,542875
+cdu,power_mw,73.4401
+cdu,setup_slack_ns,0.01073
+cdu,synth_cells,38241
+cdu,timed_endpoints,17286
+cdu,wire_length_um,527974
 cdu_eco,bench_arrivals_per_kcycle,1000
 cdu_eco,bench_emissions_per_kcycle,1000
 cdu_eco,bench_latency_cycles,14.51
