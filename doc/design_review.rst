@@ -104,3 +104,28 @@ E3  The route from the CTRL decode to the pacer is   low       Gate at the slot 
     would route through the TX launch clusters                 read the queue space slack first, and route    rerouted nets, which holds no clock, lane or forwarded
                                                                the changed nets with every other net held     clock net but the joined leaf
 === ================================================ ========= ============================================== ========================================================
+
+Release 2.0
+-----------
+
+The plan of release 2.0 (the gated register file clocks, doc/plan.rst, Gated
+register file clocks) was read against the requirements, with the RTL for
+facts. It found the enables named in the plan to be exactly the nets on
+ren_in and wen_in, the read data used only in the cycle after its read, every
+write gate open through the bank clear, every enable known after reset and
+every gate open in shift. The row below is its finding.
+
+=== ================================================ ========= ============================================== ========================================================
+Row Failing case                                     Severity  Fix                                            Covered by
+=== ================================================ ========= ============================================== ========================================================
+F1  A bank read gate enabled by the candidate that   medium    The fallback, where one is needed, is          make edge-check (a missed edge at any of the 40 macro
+    the pacer registered in the cycle before: at t             arrival_onehot | candidate_valid |             clock pins fails) and make edge-check-bad, whose copy
+    banks 2 and 9 hold candidates and bank 2 is                (refresh_onehot & refresh_due), all from       with bank 9's read gate on the first candidate of the
+    picked, so the round-robin mask moves above 2;             flops, and the registered candidate is never   cycle before misses 824 of 1,650 reads under the
+    at t+1 bank 9 is picked and read, but its gate             used. Release 2.0 needs no fallback: every     workload and must fail; the locked bench's expected
+    opened only for bank 2, so bank 9's read data is           gate takes its exact enable, and the worst     cells of one_bank and hold; the power goal
+    still an old row and S5 writes that row's counts           bank read enable keeps 58.5 ps of setup at its
+    into another destination. candidate_valid alone            gate at SS (make gate-enables)
+    leaves refresh_read, which runs through the
+    steal decision, on the enable path
+=== ================================================ ========= ============================================== ========================================================

@@ -128,6 +128,11 @@ enable are both set. IRQ_STATUS is cleared by the core reset and by writing 1.
 
 CTRL[12] exists from revision 2 on. In revision 1 it reads 0 and ignores
 writes. It is written with byte lane 1, together with SRC_ID[11:8].
+Revision 2 was first released in release 1.3 as a metal-only change. From
+release 2.0 on it is part of the RTL, and every release reads ID 0x43445502.
+The register file clock gates of release 2.0 change no behaviour at the
+ports or registers: every cell leaves the TX pins in the same core cycle as
+in release 1.3.
 
 Profile n applies to destinations with dest[10:6] = n. A cell's drop count
 (see the specification) adds to RXn_DROPS when the cell reaches the merge

@@ -449,7 +449,10 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit 2ea2b76. From there on an RTL change needs a reason
-from a report, a review or a failing test. At the 53% starting utilization
+from a report, a review or a failing test. Release 2.0 made two: the register
+file clock gates, with release 1.3's power report as reason (Gated register
+file clocks), and revision 2, released first as a metal-only change, moved
+into the RTL. At the 53% starting utilization
 the floorplan gives a die of 195.534 x 110.430 um (21,593 um2) and a core of
 191.214 x 106.110 um (20,290 um2), with 5,431 um2 of macros (the first full
 sign-off run, runs/signoff-1.rst).
@@ -626,15 +629,135 @@ M2 rails. The static drop limit is 2% of the supply on each rail at the
 workload's power, with 2.5 mW for each 128 x 64 macro and 1.5 mW for each
 64 x 64 macro, which are estimates.
 
+Gated register file clocks
+--------------------------
+
+Release 2.0 gates the clock of each register file port by the port's own
+enable. The reason is the power report of release 1.3: of 176.99 mW on the
+workload at TT (sign-off's figure, an estimate), 114.3 mW were the internal
+power of the 40 macro clock pins, which toggled in every cycle whether or not
+the port was used. The RTL change was made after the freeze with that report
+as its reason. Nothing else in the RTL changed for it.
+
+Each bank and queue wrapper holds two cdu_clock_gate cells, with scan_en as
+their test enable: rclk is gated by the read enable and wclk by the write
+enable, 40 gates for the 20 macros. The enables are the exact nets that
+already drive ren_in and wen_in, which stay connected, so a gate that opened
+too often would cost power and nothing else.
+
+=========== ========== ================================================
+Macro       Port       Gate enable
+=========== ========== ================================================
+bank        read       arrival_onehot | first_candidate | refresh_read
+bank        write      clearing | arrival_here | pacing_here
+queue       read       read_now
+queue       write      write_now
+=========== ========== ================================================
+
+Read data is used only in the cycle after its read, so a read clock that
+stops holds nothing that is still needed. In shift, scan_en holds every gate
+open and the macros see scan_clk as before.
+
+Energy and activity
+~~~~~~~~~~~~~~~~~~~
+
+Both register file views give 1.345 pJ of internal energy on each rising and
+each falling edge of rclk and wclk, and 128.9 uW of leakage. A clock pin
+that runs in every cycle therefore takes 2.69 pJ x 1.0625 GHz = 2.858 mW,
+and the 40 pins 114.3 mW. Gated, a pin takes 2.858 mW times its active
+fraction, the share of cycles in which its gate opens.
+
+The edge check beside the bench (tests/edges/README.rst) counts the edges at
+every macro clock pin in the twelve sign-off runs. Under the workload, over
+14,028 core cycles:
+
+=================== ================= =================== ============
+Pins                Active fraction   Active pins a cycle Power (mW)
+=================== ================= =================== ============
+16 bank read        0.1176 to 0.1180  1.884               5.39
+16 bank write       0.1268 to 0.1272  2.031               5.81
+4 queue read        0 to 0.0346       0.065               0.19
+4 queue write       0 to 0.0346       0.065               0.19
+all 40                                4.045               11.56
+=================== ================= =================== ============
+
+Each cycle reads about two banks and writes about two, as planned. The
+queues are quieter than the plan's one cycle in four, since the workload
+keeps them nearly empty and TX1's queues are never written. With 2.58 mW of
+leakage the macros' own power falls from 117 mW to about 14.1 mW. Sign-off
+adds the 46 mW that the limits state for the macros, and the standard cells
+take about 13 mW, so the total should fall to about 73 mW, under the goal of
+95 mW. Sign-off gave 73.44 mW on release 2.0's layout (runs/power-1.rst).
+The figures rest on the typical-only views and are estimates.
+
+Enable timing
+~~~~~~~~~~~~~
+
+A gate's latch closes at the gate's own clock edge, which comes earlier than
+the macro pin by the gate, the tree buffer after it and the stub (57 to 62 ps
+at SS), so every enable loses that against its setup at ren_in or wen_in.
+The tree also brings the macro pins in a little ahead of the registers that
+launch the enables. The bank read enable is the latest: first_candidate is a
+bank decode and a 16-bit masked find-first over the registered candidates,
+and refresh_read passes the steal decision and the in-flight compare. We
+budget it at SS against one core period, as the other paths:
+
+============================================= ========== ===========
+Item                                          Budget     Run
+============================================= ========== ===========
+core period                                   941        941.2
+setup uncertainty                             30         30.0
+gate clock ahead of the launching register    100        97.2
+gate enable setup (ICGx2)                     60         56.4
+shared clock path credited back               0          23.9
+left for clock-to-output, logic and wire      about 750  781.5
+worst bank read enable, register clock to ENA \-         723.0
+============================================= ========== ===========
+
+Run is the worst bank read enable (bank 10, from an RX FIFO pointer
+synchronizer through the arrival decode) on release 2.0's layout with
+sign-off's extraction (``make gate-enables``, runs/clock-gates-1.rst). It
+keeps 58.5 ps of setup at its gate, against 110.1 ps at the macro's
+ren_in, so every gate takes its exact enable. The plan's fallback for the
+bank read gates, ``arrival_onehot | candidate_valid | (refresh_onehot &
+refresh_due)``, which would open a bank clock beyond its reads at 2.86 mW a
+pin, is not needed. A registered candidate of the cycle before is never a
+fallback, since the round-robin mask moves after every pick (finding F1,
+doc/design_review.rst).
+
+Layout of the gates
+~~~~~~~~~~~~~~~~~~~
+
+Each gate is placed by query beside its macro's clock pin, in the pin
+channel that the macro faces, just outside the halo and past the row's end
+cap, the read gate on the row of rclk and the write gate on the row below.
+The gates stay fixed through placement, so the spare groups and the logic
+settle round them. The tree builder puts one buffer behind each gate and
+balances the macro pins through the gates with the register tree. The
+project's clock targets count the macro pins themselves, never the gate
+inputs.
+
+With the gates in the tree, the TX leaves tapped as in release 1.2 came
+17 ps later, and the forwarded clock of TX1 left at 425.5 ps. Each TX leaf is
+now tapped three levels above its cluster's own leaf buffer, through a small
+buffer at the cluster, and keeps its BUFx12f, which puts the forwarded
+clocks at 392.8 and 390.4 ps at SS (runs/clock-gates-1.rst). The scan enable
+tree is built with 48 loads a buffer instead of 16, since scan_en is
+constant in both modes, which keeps the function cells within 1% of
+release 1.2's count plus the gates.
+
 Revision 2
 ----------
 
 Revision 2 adds CTRL[12] EMIT_HOLD and changes the ID to 0x43445502
-(doc/interface.rst, Emission hold). It is made as a metal-only change on the
-routed database of release 1.2, from that release's spare groups alone. The
-RTL change stands as a patch (eco/rtl.patch) that make applies to a copy of
-the tree, the layout change is a stage script on the final database
-(eco/revision2.tcl), and the frozen tree still builds release 1.2 unchanged.
+(doc/interface.rst, Emission hold). It was first released in release 1.3 as
+a metal-only change on the routed database of release 1.2, from that
+release's spare groups alone, as the rest of this section describes. The
+RTL change stood as a patch that make applied to a copy of the tree, and the
+layout change was a stage script on the final database. Since release 2.0
+the revision is part of the RTL, with the EMIT_HOLD flop an ordinary scan
+flop of the west flank, and the patch, the copy and the stage script
+rebuild only from the tag v1.3.
 
 Logic
 ~~~~~

@@ -49,4 +49,6 @@ eco-2            revision 2 layout   sign-off (OPEN) +31.4 0      +4.1  0       
 eco-3            reservation gate    sign-off (PASS) +31.4 0      +4.1  0        0   6,574      91823b7
 release-1.3      reservation gate    release         +31.4 0      +4.1  0        0   6,574      9281d40
 eco-bench-2      reservation gate    bench, mutants  \-    \-     \-    \-       \-  \-         7654057
+clock-gates-1    gated macro clocks  sign-off (PASS) +23.3 0      +8.2  0        0   6,572      ded1050
+power-1          gated macro clocks  sign-off power  +23.3 0      +8.2  0        0   6,572      ded1050
 ================ =================== =============== ===== ====== ===== ======== === ========== =======
