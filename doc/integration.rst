@@ -8,9 +8,13 @@ tell the chip's integration team what the block expects at its pins and what
 it hands over. The pins and their places are listed in doc/pins.rst, their
 function in doc/interface.rst.
 
-The figures are those of release 1.2, the layout of commit a4f4c38
-(runs/release-1.2.rst). The record or measurement that made a figure is given
-in brackets (runs/NAME.rst) or named in the table.
+The figures are those of release 2.0, the layout of commit ded1050
+(runs/clock-gates-1.rst, runs/power-1.rst), where they were measured again:
+the insertion delays, the supply, the power and the spare cells. Figures
+marked [release-1.2] come from release 1.2's layout (commit a4f4c38,
+runs/release-1.2.rst) and were not measured again on release 2.0. The record
+or measurement that made a figure is given in brackets (runs/NAME.rst) or
+named in the table.
 
 Clocks
 ------
@@ -65,12 +69,12 @@ extracted layout.
 ================================ ================== ================== ====================
 Clock pin, sinks                 SS insertion, skew FF insertion, skew Source
 ================================ ================== ================== ====================
-core_clk, 4,865 sinks (40 macro) 322.2, 56.0        198.7, 34.2        make clocks
-cfg_clk, 842 sinks               251.3, 4.5         158.1, 4.5         make clocks
-rx0_clk, 68 capture flops        132.8, 2.3         74.9, 2.8          make clocks
-rx1_clk, 68 capture flops        134.5, 2.6         75.9, 2.4          make clocks
-tx0_clk at its pin               392.5              231.1              make clocks
-tx1_clk at its pin               386.8              226.4              make clocks
+core_clk, 4,866 sinks (40 macro) 333.7, 59.1        205.0, 35.5        make clocks
+cfg_clk, 843 sinks               250.2, 4.4         158.2, 5.5         make clocks
+rx0_clk, 68 capture flops        134.8, 3.1         76.0, 3.3          make clocks
+rx1_clk, 68 capture flops        134.7, 2.0         75.8, 2.2          make clocks
+tx0_clk at its pin               392.8              233.4              make clocks
+tx1_clk at its pin               390.4              230.9              make clocks
 ================================ ================== ================== ====================
 
 Insertion is the latest arrival at a sink, in ps, and skew the spread over the
@@ -202,13 +206,40 @@ VDD and VSS are the block's supply pins, each 18 straps of 1.6 um on M9
 running from south to north over the core. M8 straps lie under them inside
 the block. The block was signed off with a static drop of at most 2% of the
 supply on each rail, measured from its M9 pins with every strap fed along its
-whole length. It reached 1.62% (11.35 mV, on VDD) at a workload power of
-177.0 mW [release-1.2]. Both figures are estimates, because they rest on the register
-files' typical-only views and the stated macro powers.
+whole length. It reached 0.98% (6.88 mV, on VDD) at a workload power of
+73.44 mW (release 1.2: 1.62% at 177.0 mW). Both figures are estimates,
+because they rest on the register files' typical-only views and the stated
+macro powers.
 
 The drops of the two levels add. The chip must deliver the supply to the
 block's M9 straps within its own budget less the block's 2%, and must connect
 to every strap, since the block's figure assumes all of them are fed.
+
+Power
+-----
+
+Sign-off's power on the workload run at TT is 73.44 mW (an estimate, on
+the register files' typical-only views). The chip's supply budget should
+allow for how the register files are used, because since release 2.0 each
+of their 40 clock pins is gated by its port's enable:
+
+=========================== ========= ================================================
+Part                        mW        Note
+=========================== ========= ================================================
+register files, dynamic     11.7      each clock pin 2.86 mW when it runs every cycle
+stated register file power  46.0      2.5 mW a bank, 1.5 mW a queue, as the limits state
+standard cells, dynamic     13.1      clock 3.0, sequential 5.8, combinational 4.4
+leakage                     2.6       register files 2.58, cells 0.07
+total                       73.44     release 1.2 and 1.3: 176.99
+=========================== ========= ================================================
+
+Under the workload each cycle reads about 1.9 banks and writes about 2.0,
+and the queues are nearly idle (runs/power-1.rst). Traffic that opens every
+port in every cycle would bring the register files back to 114.3 mW, the
+figure of release 1.3, so the block never draws more than release 1.3 did.
+In shift every gate is held open, and the 40 clock pins take about 10.8 mW
+at 100 MHz of scan_clk. The macros' ren_in and wen_in are still driven by
+the same enables, so the gates change no behaviour at the pins.
 
 Hand-off views
 --------------
@@ -353,7 +384,7 @@ A metal-only fix on this block keeps the base layers: the same cells in the
 same places and orientations, fill included, and with them everything drawn
 inside the cells (the active, gate and local interconnect layers, V0 and
 M1). These are what the sign-off command compares under ``[frozen]`` with
-``keep = ["base_layers"]`` against the release 1.2 database as its start.
+``keep = ["base_layers"]`` against the release's final database as its start.
 The fix may change the signal wiring on M2 to M7 and the vias V1 to V6,
 which reach the cells' M1 pins. The supply grid (the M1 and M2 rails, the
 straps on M5 to M9, the register files' straps and their vias) stays as it
@@ -364,9 +395,11 @@ again. A bit kept in a spare flop is not scanned.
 Revision 2
 ----------
 
-Revision 2 is release 1.2 with one register bit more, made in metal alone
-from the spare cells (doc/plan.rst, Revision 2). At the registers it differs
-as follows, and doc/interface.rst (Emission hold) gives the exact cycles:
+Revision 2 adds one register bit to release 1.2. It was first released in
+release 1.3 as a metal-only change built from release 1.2's spare cells,
+and since release 2.0 it is part of the RTL. At the registers it differs
+from release 1.2 as follows, and doc/interface.rst (Emission hold) gives
+the exact cycles:
 
 =============== ================================================================
 Register        Change in revision 2
@@ -377,30 +410,13 @@ CTRL[12]        EMIT_HOLD, read-write, reset 0 by cfg_rst_n, written with byte
                 accepted and counted
 =============== ================================================================
 
-The pins, their order, the outline and every cell are those of release 1.2,
-so doc/pins.rst, the abstract's size and the placement hold for both. The
-sign-off frozen check finds the base layers, pins, pin order and outline
-unchanged, and no cell added, removed, moved or resized. Only wires and vias
-on M1 to M7 differ: ``make eco-gds-compare`` XORs the two GDS files layer by
-layer and requires every layer outside M1 to M7 and V1 to V6 to be equal.
-The frozen check counts 214 nets with new wires, 22 of them new; none is a
-clock net, a link lane or a forwarded clock but the cfg_clk leaf that the
-new flop joined (``make eco-compare``).
-
-Revision 2 is handed over with the same views as release 1.2, under the same
-names, made by ``make eco-views`` into build/eco/views from the revision's
-layout and read back by ``make eco-views-check``. Its netlist is proved
-against the patched RTL. In the netlist the EMIT_HOLD bit is the spare flop
-spare_axi_02_dff_1 (DFFHQNx1, on clknet_leaf_9_cfg_clock), not a cell named
-after u_regs.emission_hold; the proof's copy gives it the register's name,
-since the proof pairs registers by name or by behaviour.
-
-Of the 912 spare cells, 22 in 7 groups carry revision 2 and 890 remain
-free, with every group of release 1.2 still holding at least 11 free cells.
-runs/spares-eco.csv lists each group's used and free cells. The new flop is
-on scan chain 4 through a scan mux of spare gates, and the chain boundaries
-from chain 4 to chain 27 moved by one flop, so the chains stay at 195 and
-196 flops and the scan ports keep their roles.
+In release 2.0 the EMIT_HOLD bit is an ordinary scan flop of the register
+block, u_regs.emission_hold, on cfg_clk, and every one of the 912 spare
+cells is free again. Release 1.3 kept the bit in the spare flop
+spare_axi_02_dff_1 behind a scan mux of spare gates (runs/eco-3.rst,
+runs/release-1.3.rst). The pins, their order and the outline are the same
+in every release, so doc/pins.rst and the abstract's size hold for all of
+them; release 2.0's cells and placement are its own.
 
 Known limits
 ------------
@@ -425,5 +441,6 @@ Known limits
   and corner (runs/views-4.rst). The runner-up register lies 5 fs further
   from the mean at SS and 2 fs at FF, so a later layout can swap them, which
   moves the port delays by a few femtoseconds.
-* signoff/pending is empty at release 1.2 and at release 1.3. What the
-  block still leaves open is listed in the README.
+* The open-item list, signoff/pending until release 1.3 and tb/pending
+  since, is empty at releases 1.2, 1.3 and 2.0. What the block still leaves
+  open is listed in the README.
