@@ -792,8 +792,8 @@ SRC_ID[8]:
   proof could not decide those 33 register bits (runs/eco-3.rst). With the
   gate in the product, synthesis builds the lane as release 1.2 did.
 
-The stage finds every net by its function in the routed netlist
-(eco/find_nets.py): word 0 and word 1 of the read address, read_fire, the
+The stage finds every net by its function in the routed netlist (the
+stage's net finder, in the tree of v1.3): word 0 and word 1 of the read address, read_fire, the
 buffered wdata[12], and the product gates of the queue space, which are the
 gates that hold both queues of a port in one product term. It fails if a
 queue space net has any other load than those gates, the counters' adders
@@ -897,7 +897,7 @@ window with a changed net. A marker names two nets, so we bound
 nets_rerouted at 116 plus two for each marker, 280. Runs of the same stage
 moved 11 and 97 nets in the repair (runs/eco-2.rst), since the repair is
 sensitive to the exact wires of the first routing. The bound is a count
-only: ``make eco-compare`` fails on any clock, lane or forwarded clock net
+only: release 1.3's ``make eco-compare`` fails on any clock, lane or forwarded clock net
 with new wires but the joined leaf.
 
 Scan
