@@ -51,4 +51,5 @@ release-1.3      reservation gate    release         +31.4 0      +4.1  0       
 eco-bench-2      reservation gate    bench, mutants  \-    \-     \-    \-       \-  \-         7654057
 clock-gates-1    gated macro clocks  sign-off (PASS) +23.3 0      +8.2  0        0   6,572      ded1050
 power-1          gated macro clocks  sign-off power  +23.3 0      +8.2  0        0   6,572      ded1050
+release-2.0      gated macro clocks  release         +23.3 0      +8.2  0        0   6,572      0dcd6db
 ================ =================== =============== ===== ====== ===== ======== === ========== =======
