@@ -4,7 +4,8 @@ Release 2.0
 Release 2.0 is commit 0dcd6db, tagged ``v2.0``. It gates each register file
 port clock by its own enable and carries revision 2 in the RTL
 (doc/plan.rst, Gated register file clocks; runs/clock-gates-1.rst,
-runs/power-1.rst). Commits after it change documents and records only.
+runs/power-1.rst). Commits after it change documents and records, and the
+damage script of one view check (195b13e).
 
 Its layout was built from a clean clone of that commit at eight threads,
 with the limits and locked testbench copied beside it, and the same clone
