@@ -84,10 +84,14 @@ A fresh clone of commit 1bb7601 (the same design as 0dcd6db) ran ``bash
     8 passed, 0 failed
 
 All steps ended after 687 s (11.5 minutes), with the flow of the clean clone above
-running on the same machine at eight threads beside it. The critical path
-is the flow to global placement and the early sign-off after it. The
-slower machine of runs/release-1.3.rst, where every run took about twice as
-long, was not available, so the 20-minute bound there is not shown.
+running on the same machine at eight threads beside it. A second fresh
+clone, of a3fcd7d (the same design and CI), ran alone on the machine and
+passed 8 of 8 in 702 s: model 16, flow 169, reset 5, equivalence 23,
+compare 295, floorplan 191, function 419 and early 533 s. The critical path
+is the flow to global placement and the early sign-off after it, most of
+which is one timing session. The slower machine of runs/release-1.3.rst,
+where every run took about twice as long, was not available, so the
+20-minute bound there is not shown, and at twice 702 s it would be missed.
 
 Not checked
 -----------
