@@ -148,6 +148,10 @@ Case                                             Outcome
 Counter clear and core increment, one cycle      the counter reads 1 afterwards (the clear, then the increment)
 Counter read and core increment, one cycle       the read returns the value before the increment
 IRQ_STATUS write of 1 and a new event, one cycle the bit stays set
+Counter read and clear, one cfg_clk edge         both see the counter at the core edge that coincides with
+                                                 that cfg_clk edge, so every increment is in the value read
+                                                 or in the counter afterwards; an IRQ_STATUS write of 1
+                                                 keeps the events counted at that edge
 Profile write while operations are in flight     an operation that is past S2 uses the old value; order free
 Arrival and pacing operation on one entry        applied in the order of their S0 cycles, with forwarding
 Fused operation                                  the arrival's increments are added before the emission,

@@ -152,21 +152,66 @@ module cdu_axi_regs #(
   wire [11:0] counter_clear_now = counter_clear & {12{~clear_seen}};
   wire [3:0]  status_clear_now = status_clear & {4{~clear_seen}};
 
-  // COUNTERS
-  wire [47:0] increments = {
-    3'b000, ev_tx_cell[1],
-    3'b000, ev_tx_cell[0],
-    3'b000, ev_emitted,
-    3'b000, ev_saturated,
-    3'b000, ev_range,
-    3'b000, ev_malformed,
+  // EVENTS OF THE LAST CORE EDGE
+  // A clear acts one core edge after the cfg_clk edge of its handshake, where
+  // a read in the same handshake takes its value. What the counters and
+  // IRQ_STATUS took at that edge is kept through the clear, so the result
+  // equals a clear at the handshake's edge and no event falls between the two.
+  wire [17:0] events = {
+    ev_tx_cell,
+    ev_emitted,
+    ev_saturated,
+    ev_range,
+    ev_malformed,
     rx1_drop_add,
     rx0_drop_add,
-    3'b000, ev_crc_error[1],
-    3'b000, ev_crc_error[0],
-    3'b000, ev_rx_cell[1],
-    3'b000, ev_rx_cell[0]
+    ev_crc_error,
+    ev_rx_cell
   };
+
+  wire [3:0] status_events = {
+    ev_saturated,
+    ev_malformed | ev_range,
+    (|rx0_drop_add) | (|rx1_drop_add),
+    |ev_crc_error
+  };
+
+  reg [17:0] events_before;
+  reg [3:0]  status_events_before;
+
+  always @(posedge core_clk) begin
+    if (core_reset) begin
+      events_before <= 18'd0;
+      status_events_before <= 4'h0;
+    end else begin
+      events_before <= events;
+      status_events_before <= status_events;
+    end
+  end
+
+  // COUNTERS
+  function [47:0] counter_increments;
+    input [17:0] event_bits;
+    begin
+      counter_increments = {
+        3'b000, event_bits[17],
+        3'b000, event_bits[16],
+        3'b000, event_bits[15],
+        3'b000, event_bits[14],
+        3'b000, event_bits[13],
+        3'b000, event_bits[12],
+        event_bits[11:8],
+        event_bits[7:4],
+        3'b000, event_bits[3],
+        3'b000, event_bits[2],
+        3'b000, event_bits[1],
+        3'b000, event_bits[0]
+      };
+    end
+  endfunction
+
+  wire [47:0] increments = counter_increments(events);
+  wire [47:0] increments_before = counter_increments(events_before);
 
   wire [31:0] counter_value [0:11];
 
@@ -174,12 +219,13 @@ module cdu_axi_regs #(
     for (index = 0; index < 12; index = index + 1) begin : counter
       reg  [31:0] value;
       wire [31:0] increment = {28'd0, increments[4*index +: 4]};
+      wire [31:0] increment_before = {28'd0, increments_before[4*index +: 4]};
 
       always @(posedge core_clk) begin
         if (core_reset)
           value <= 32'd0;
         else if (counter_clear_now[index])
-          value <= increment;
+          value <= increment_before + increment;
         else
           value <= value + increment;
       end
@@ -192,18 +238,11 @@ module cdu_axi_regs #(
   reg [3:0] irq_status;
   reg       irq_line;
 
-  wire [3:0] status_events = {
-    ev_saturated,
-    ev_malformed | ev_range,
-    (|rx0_drop_add) | (|rx1_drop_add),
-    |ev_crc_error
-  };
-
   always @(posedge core_clk) begin
     if (core_reset)
       irq_status <= 4'h0;
     else
-      irq_status <= (irq_status & ~status_clear_now) | status_events;
+      irq_status <= (irq_status & ~status_clear_now) | (status_events_before & status_clear_now) | status_events;
   end
 
   always @(posedge cfg_clk) begin
