@@ -20,7 +20,8 @@ set_timing_derate -late 1.10 -cell_check $register_files
 # RESET PINS
 # The four reset pins are asynchronous and reach only the reset synchronizers. Each is bounded
 # from its pin to one core period, and its hold and removal checks are cut, because release is
-# retimed by the synchronizer that follows.
+# retimed by the synchronizer that follows. The bound also covers cfg_rst_n through the clear of
+# its synchronizer to the AXI slave's ready and valid outputs, which fall with the pin.
 set reset_pins [get_ports {core_rst_n cfg_rst_n rx0_rst_n rx1_rst_n}]
 set_max_delay 941.176 -ignore_clock_latency -from $reset_pins
 set_false_path -hold -from $reset_pins

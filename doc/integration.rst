@@ -106,8 +106,10 @@ pin in both modes, with its hold and removal checks cut.
   released alone, and doc/interface.rst (Resets) lists what each stops.
 * After core_rst_n is released, the block clears its token banks for 128 core
   cycles. STATUS.core_ready reads 0 until then, the RX ports drop and count
-  every cell, and the TX ports send idles with their forwarded clocks low.
-* While cfg_rst_n is low the AXI-Lite slave accepts no transfer.
+  every cell, and the TX ports send idles, with their forwarded clocks
+  running from the release.
+* While cfg_rst_n is low the AXI-Lite slave accepts no transfer, and its
+  ready and valid outputs are low from the fall of the pin.
 
 For power-up we suggest asserting all four resets with all clocks running,
 releasing them in any order, polling STATUS.core_ready over AXI-Lite, and

@@ -90,7 +90,10 @@ listed read as zero and ignore writes, with an OKAY response. Bits 1:0 of an
 address are ignored.
 
 While cfg_rst_n is low, every ready and valid output of the slave is low and
-no transfer is accepted.
+no transfer is accepted. The outputs fall within 941 ps of the pin, not at a
+clock edge, and stay low until the slave leaves reset at the fourth rising cfg_clk edge
+after the pin rises. A write response or read data that was waiting when the
+pin fell is dropped.
 
 Registers
 ---------

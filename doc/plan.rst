@@ -421,11 +421,15 @@ What a reset of one domain alone does:
   queues, TX ports and the counters. Both RX FIFOs are reset. After the
   release the banks are cleared for 128 cycles and core_ready then rises.
   Until then the RX ports drop every cell (counted in their drop count), the
-  TX ports send idles with the forwarded clock low, and counters read zero.
-* cfg_rst_n: the AXI slave holds its ready outputs low and accepts no
-  transfer. The registers return to their reset values (see the interface
-  specification), so the core paces with the default profiles from then on.
-  The core and the links run on.
+  TX ports send idles, with the forwarded clock running from the release, and
+  counters read zero.
+* cfg_rst_n: the AXI slave holds every ready and valid output low, and takes
+  no transfer, from the fall of the pin until its registers leave reset. The
+  synchronizer's asynchronously cleared stage gives this term (in_reset) ahead
+  of the plain stages, and it falls with the second plain stage. A response
+  or read data that was waiting is dropped. The registers return to their
+  reset values (see the interface specification), so the core paces with the
+  default profiles from then on. The core and the links run on.
 * rx0_rst_n (rx1_rst_n alike): port 0 drops every cell and FIFO 0 is reset as
   a unit. Cells in FIFO 0 are lost. Port 1, the core and the TX ports run on.
 

@@ -94,6 +94,7 @@ module cdu #(
   // RESETS
   wire core_reset;
   wire cfg_reset;
+  wire cfg_in_reset;
   wire rx0_reset;
   wire rx1_reset;
 
@@ -101,28 +102,32 @@ module cdu #(
     .clk         (core_clock),
     .rst_n_async (core_rst_n),
     .test_mode   (test_mode),
-    .reset       (core_reset)
+    .reset       (core_reset),
+    .in_reset    ()
   );
 
   cdu_reset_sync u_cfg_reset_sync (
     .clk         (cfg_clock),
     .rst_n_async (cfg_rst_n),
     .test_mode   (test_mode),
-    .reset       (cfg_reset)
+    .reset       (cfg_reset),
+    .in_reset    (cfg_in_reset)
   );
 
   cdu_reset_sync u_rx0_reset_sync (
     .clk         (rx0_clock),
     .rst_n_async (rx0_rst_n),
     .test_mode   (test_mode),
-    .reset       (rx0_reset)
+    .reset       (rx0_reset),
+    .in_reset    ()
   );
 
   cdu_reset_sync u_rx1_reset_sync (
     .clk         (rx1_clock),
     .rst_n_async (rx1_rst_n),
     .test_mode   (test_mode),
-    .reset       (rx1_reset)
+    .reset       (rx1_reset),
+    .in_reset    ()
   );
 
   // CORE READY INTO THE RX DOMAINS
@@ -558,6 +563,7 @@ module cdu #(
   ) u_regs (
     .cfg_clk         (cfg_clock),
     .cfg_reset       (cfg_reset),
+    .cfg_in_reset    (cfg_in_reset),
     .core_clk        (core_clock),
     .core_reset      (core_reset),
     .awaddr          (s_axi_awaddr),

@@ -8,6 +8,7 @@ module cdu_axi_regs #(
 ) (
   input          cfg_clk,
   input          cfg_reset,
+  input          cfg_in_reset,    // from the fall of cfg_rst_n, ahead of cfg_reset
   input          core_clk,
   input          core_reset,
   input  [11:0]  awaddr,
@@ -48,11 +49,19 @@ module cdu_axi_regs #(
 
   localparam [31:0] BLOCK_ID = 32'h43445502;
 
+  // HANDSHAKES IN RESET
+  // The synchronized reset reaches these registers at the third cfg_clk edge
+  // after the pin falls. Every ready and valid output, and every handshake
+  // that they make, is held low from the fall itself, so that no transfer is
+  // taken or offered in between.
+  wire active = ~cfg_in_reset;
+
   // WRITE CHANNEL
   reg write_ready;
   reg write_response;
 
-  wire       write_fire = write_ready & awvalid & wvalid;
+  wire       write_fire = active & write_ready & awvalid & wvalid;
+  wire       response_taken = active & write_response & bready;
   wire [9:0] write_word = awaddr[11:2];
 
   always @(posedge cfg_clk) begin
@@ -67,13 +76,13 @@ module cdu_axi_regs #(
       write_response <= 1'b0;
     else if (write_fire)
       write_response <= 1'b1;
-    else if (bready)
+    else if (response_taken)
       write_response <= 1'b0;
   end
 
-  assign awready = write_ready;
-  assign wready = write_ready;
-  assign bvalid = write_response;
+  assign awready = active & write_ready;
+  assign wready = active & write_ready;
+  assign bvalid = active & write_response;
   assign bresp = 2'b00;
 
   // CONTROL REGISTERS
@@ -260,7 +269,8 @@ module cdu_axi_regs #(
   reg [31:0] read_data;
   reg [31:0] read_value;
 
-  wire       read_fire = read_ready & arvalid;
+  wire       read_fire = active & read_ready & arvalid;
+  wire       data_taken = active & read_valid & rready;
   wire [9:0] read_word = araddr[11:2];
   wire [3:0] counter_index = read_word[3:0] - 4'd8;
 
@@ -295,7 +305,7 @@ module cdu_axi_regs #(
       read_valid <= 1'b0;
     else if (read_fire)
       read_valid <= 1'b1;
-    else if (rready)
+    else if (data_taken)
       read_valid <= 1'b0;
   end
 
@@ -304,8 +314,8 @@ module cdu_axi_regs #(
       read_data <= read_value;
   end
 
-  assign arready = read_ready;
-  assign rvalid = read_valid;
+  assign arready = active & read_ready;
+  assign rvalid = active & read_valid;
   assign rdata = read_data;
   assign rresp = 2'b00;
 

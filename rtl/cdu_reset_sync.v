@@ -3,7 +3,8 @@ module cdu_reset_sync (
   input  clk,
   input  rst_n_async,
   input  test_mode,
-  output reset
+  output reset,
+  output in_reset     // from the pin's fall until the release reaches the logic
 );
 
   wire clear_n;
@@ -33,5 +34,11 @@ module cdu_reset_sync (
   end
 
   assign reset = reset_second & ~test_mode;
+
+  // EARLY ASSERTION
+  // Outputs that must fall with the pin take this term. It rises with the
+  // asynchronous clear and falls with the second plain stage, so it covers
+  // every cycle in which the logic is not yet reset.
+  assign in_reset = (~release_second | reset_second) & ~test_mode;
 
 endmodule

@@ -66,7 +66,7 @@ reason = "FIFO words, written before their write pointer moves and read only onc
 scheme = "reset"
 from = ["core_rst_n", "cfg_rst_n", "rx0_rst_n", "rx1_rst_n"]
 modes = ["func"]
-reason = "each reset pin reaches only the asynchronous stages of its own reset synchronizer"
+reason = "each reset pin reaches only the asynchronous stages of its own reset synchronizer; the cfg synchronizer's second stage also holds the AXI slave's ready and valid outputs and handshakes low from the fall of cfg_rst_n"
 
 # STRUCTURE
 [[allow]]
