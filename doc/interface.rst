@@ -67,8 +67,15 @@ edges and zeros on the data lanes. The cell format and the CRC-8 are in the
 specification.
 
 RX lanes must be valid from 200 ps before to 200 ps after each edge of their
-forwarded clock. The sender may send cells back to back or with idles. Cells
-are not acknowledged, and the link has no flow control: a cell that the port
+forwarded clock. The sender may send cells back to back or with idles, but
+each RX link must carry at least one idle in every 1,024 forwarded cycles.
+That share keeps the arrival rate at 0.999 cells per core cycle with both
+links at core_clk / 2, and gives the block the spare cycles that it needs to
+serve a bank whose every read is taken by arrivals (see the specification,
+Bank stealing and Refresh). A forwarded clock slower than core_clk / 2 adds
+spare cycles of its own. The forwarded clock may stop after the rising edge
+that ends a forwarded cycle, since a cell is taken at that edge. Cells are
+not acknowledged, and the link has no flow control: a cell that the port
 can't take is dropped and counted.
 
 TX lanes change within 80 ps of each edge of their forwarded clock. The port

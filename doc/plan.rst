@@ -257,13 +257,20 @@ cycle in which no bank has a candidate and the arrival cannot fuse (never in
 the arrival's bank), or forced 2,048 cycles after it fell due. A forced
 refresh in the arrival's bank holds the arrival as a steal does, under the
 same FIFO condition, and other picks go on while it waits. The order of
-priority is a steal or a forced fusion, then a forced refresh, then the round
-robin, then an idle refresh. A refresh is an ordinary pacing operation on
-that destination (it refills, and emits if it has credits). When the
-destination is in flight, the refresh is already served and the counter moves
-on. Every entry is therefore serviced at least every 2,048 x 2,048 + 2,047
-cycles (2,560 x 2,048 + 2,047 at 20 banks), well inside the wrap, and elapsed
-time never wraps. A forced refresh costs at most one pick in 2,048 cycles.
+priority is a forced fusion, then a forced refresh, then a steal, then the
+round robin, then an idle refresh, so that a bank whose candidate is always
+starved cannot keep the spare reads from the refresh. A 2-bit count keeps the
+refreshes that are due and not yet taken, and a refresh is forced while the
+count is 2 or more, so one that falls due while a forced one waits is kept
+and the walk loses no slot. A refresh is an ordinary pacing operation on that
+destination (it refills, and emits if it has credits). When the destination
+is in flight, the refresh is already served and the counter moves on. Under
+the interface's rule on idles a forced refresh waits at most 2,048 + 64
+cycles for FIFO room (see Bank stealing), so each refresh is taken within
+4,159 cycles after it fell due. Every entry is therefore serviced at least
+every 2,048 x 2,048 + 4,159 cycles (2,560 x 2,048 + 4,159 at 20 banks), well
+inside the wrap of 8,388,608, and elapsed time never wraps. A forced refresh
+costs at most one pick in 2,048 cycles.
 
 Slot reservation. The TX port of a destination is the parity of its index
 (the XOR of all 12 bits of dest): 0 means TX0, 1 means TX1. At S1 of a pick,

@@ -24,6 +24,8 @@ class Rules:
     refill_fraction_bits: int = FRACTION_BITS
     kept_candidate: bool = True
     fused_arrival_sets_flag: bool = False
+    refresh_ahead_of_steal: bool = True
+    late_refresh_kept: bool = True
     tx_phase: int = 0      # parity of the core cycles in which the TX ports take a cell
 
 
@@ -86,7 +88,7 @@ class BlockModel:
         self.in_flight = {}                      # dest -> S0 cycle of its pacing operation
         self.picked_before = None                # dest picked in the previous cycle
         self.refresh_dest = 0
-        self.refresh_due = None
+        self.refresh_dues = deque()              # due cycles of the refreshes not yet served, oldest first
         self.refreshes = []                      # (cycle, dest, how the refresh was served)
         self.refresh_waiting = None              # cycle since which a forced refresh waits for FIFO room
         self.changes = []                        # (cycle, what, profile index, value), in cycle order
@@ -215,14 +217,16 @@ class BlockModel:
         return row * self.num_banks + bank
 
     def _choose(self, cycle, arrival, arrival_bank, candidates, forced):
-        # Priority: a steal or a forced fusion, a forced refresh, the round robin, an idle refresh
+        # Priority: a forced fusion, a forced refresh, a steal, the round robin, an idle refresh
+        starved = None
         if arrival is not None and self.rules.steal:
             candidate = candidates[arrival_bank]
             if candidate is not None and self.starvation[arrival_bank] >= STEAL_LIMIT:
                 if candidate == arrival.dest:
                     return candidate, "forced", False
-                if self._fifo_room(cycle):
-                    return candidate, "steal", True
+                starved = candidate
+                if not self.rules.refresh_ahead_of_steal and self._fifo_room(cycle):
+                    return starved, "steal", True
 
         if forced:
             dest = self.refresh_dest
@@ -236,6 +240,9 @@ class BlockModel:
             if self.refresh_waiting is None:
                 self.refresh_waiting = cycle
 
+        if starved is not None and self._fifo_room(cycle):
+            return starved, "steal", True
+
         # The arrival's bank has a candidate whenever the arrival's destination is not in flight
         for offset in range(self.num_banks):
             bank = (self.bank_pointer + offset) % self.num_banks
@@ -247,7 +254,7 @@ class BlockModel:
             if candidate is not None:
                 return candidate, "pick", False
 
-        if self.refresh_due is not None:
+        if self.refresh_dues:
             dest = self.refresh_dest
             if arrival is None or self.bank_of(dest) != arrival_bank:
                 self.refreshes.append((cycle, dest, "idle"))
@@ -256,7 +263,7 @@ class BlockModel:
 
     def _refresh_served(self):
         self.refresh_dest = (self.refresh_dest + 1) % self.destinations
-        self.refresh_due = None
+        self.refresh_dues.popleft()
 
     def _registers_at(self, cycle):
         # A register written at the edge that starts cycle W is seen in W and later. A profile reaches
@@ -343,14 +350,16 @@ class BlockModel:
 
         # REFRESH
         since_ready = cycle - self.ready_cycle
-        if (self.rules.refresh and since_ready > 0 and since_ready % REFRESH_INTERVAL == 0
-                and self.refresh_due is None):
-            self.refresh_due = cycle
-        if self.refresh_due is not None and self.refresh_dest in self.in_flight:
+        # A due that falls while the last one still waits is kept, so the walk loses no slot
+        if self.rules.refresh and since_ready > 0 and since_ready % REFRESH_INTERVAL == 0:
+            if len(self.refresh_dues) < (3 if self.rules.late_refresh_kept else 1):
+                self.refresh_dues.append(cycle)
+        if self.refresh_dues and self.refresh_dest in self.in_flight:
             self.refreshes.append((cycle, self.refresh_dest, "in flight"))
             self.refresh_waiting = None
             self._refresh_served()
-        forced = self.refresh_due is not None and cycle - self.refresh_due >= REFRESH_INTERVAL - 1
+        forced = bool(self.refresh_dues) and (len(self.refresh_dues) > 1
+                                              or cycle - self.refresh_dues[0] >= REFRESH_INTERVAL - 1)
 
         # BANK CHOICE
         self.in_flight_before = set(self.in_flight)
@@ -468,7 +477,7 @@ class BlockModel:
         return (self.waiting is None and not self.in_flight and not self.events and not self.starting
                 and not any(self.flags) and not self.flag_sets and self.picked_before is None
                 and all(candidate is None for candidate in self.candidate)
-                and not any(self.queues.values()) and self.refresh_due is None)
+                and not any(self.queues.values()) and not self.refresh_dues)
 
     def _next_input(self):
         cycles = [fifo[0].cycle for fifo in self.inputs if fifo]

@@ -128,10 +128,12 @@ module cdu_pacer #(
   reg  [NUM_BANKS-1:0]   picked_s1;
 
   reg  [10:0]            refresh_timer;
-  reg                    refresh_due;
-  reg                    refresh_force;
+  reg  [1:0]             refresh_count;       // refreshes due and not yet served
   reg  [BANK_BITS-1:0]   refresh_bank;
   reg  [6:0]             refresh_row;
+
+  wire                   refresh_due = refresh_count != 2'd0;
+  wire                   refresh_late = refresh_count[1];
 
   wire [NUM_BANKS-1:0]   arrival_onehot;
   wire [NUM_BANKS-1:0]   refresh_onehot;
@@ -193,12 +195,13 @@ module cdu_pacer #(
   wire arrival_has_candidate = |(arrival_onehot & candidate_valid);
   wire arrival_bank_starved = |(arrival_onehot & starved);
   wire arrival_is_candidate = |(arrival_onehot & arrival_row_match);
-  wire steal = arrival_has_candidate & arrival_bank_starved & ~arrival_is_candidate & fifo_room;
   wire forced_fusion = arrival_has_candidate & arrival_bank_starved & arrival_is_candidate;
   wire refresh_in_arrival_bank = arrival_valid && arrival_bank == refresh_bank;
-  wire refresh_forced = refresh_due & (refresh_force | (&refresh_timer));
-  wire forced_refresh = refresh_forced & ~refresh_in_flight & ~steal & ~forced_fusion
+  wire refresh_forced = refresh_late | (refresh_due & (&refresh_timer));
+  wire forced_refresh = refresh_forced & ~refresh_in_flight & ~forced_fusion
                       & (~refresh_in_arrival_bank | fifo_room);
+  wire steal = arrival_has_candidate & arrival_bank_starved & ~arrival_is_candidate & fifo_room
+             & ~forced_refresh;
   wire urgent = steal | forced_fusion | forced_refresh;
 
   // ROUND-ROBIN CHOICE
@@ -308,20 +311,25 @@ module cdu_pacer #(
   endgenerate
 
   // REFRESH WALK
+  // A refresh falls due every 2,048 cycles and is forced once the next one
+  // falls due. A forced refresh may wait for FIFO room, and the count keeps
+  // the due that falls meanwhile, so the walk loses no slot.
   wire refresh_served = refresh_pick | (refresh_due & refresh_in_flight);
+  wire refresh_tick = core_ready & (&refresh_timer);
 
   always @(posedge clk) begin
     if (reset) begin
       refresh_timer <= 11'd0;
-      refresh_due <= 1'b0;
-      refresh_force <= 1'b0;
+      refresh_count <= 2'd0;
       refresh_bank <= {BANK_BITS{1'b0}};
       refresh_row <= 7'd0;
     end else begin
       if (core_ready)
         refresh_timer <= refresh_timer + 11'd1;
-      refresh_due <= (refresh_due & ~refresh_served) | (core_ready & (&refresh_timer));
-      refresh_force <= refresh_forced & ~refresh_served;
+      if (refresh_tick & ~refresh_served & (refresh_count != 2'd3))
+        refresh_count <= refresh_count + 2'd1;
+      else if (refresh_served & ~refresh_tick)
+        refresh_count <= refresh_count - 2'd1;
       if (refresh_served) begin
         if (refresh_bank == LAST_BANK[BANK_BITS-1:0]) begin
           refresh_bank <= {BANK_BITS{1'b0}};

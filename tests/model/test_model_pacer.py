@@ -297,6 +297,7 @@ def test_refresh_forced_in_arrival_bank():
 def test_forced_refresh_in_arrival_bank_waits_for_fifo_room():
     # Both ports send to bank 0 for 20 cycles, so the FIFOs fill, and the stream that follows keeps
     # them full until it ends. The refresh of destination 0 waits until they hold four entries or fewer.
+    # The next refresh fell due meanwhile and is kept, so it follows at once, outside the stream's bank.
     dests = [16 * k for k in range(1, 16)]
     forced = CLEAR_CYCLES + 2 * REFRESH_INTERVAL - 1
     cells = [(START + i, 0, REQUEST, dests[i % 15], 1) for i in range(forced - 100 - START)]
@@ -307,12 +308,48 @@ def test_forced_refresh_in_arrival_bank_waits_for_fifo_room():
     assert max(model.fifo_level(port, forced) for port in (0, 1)) > 4
     assert not model.refreshes
     model.run(forced + 400)
-    (cycle, dest, how), = model.refreshes
+    (cycle, dest, how), (next_cycle, next_dest, next_how) = model.refreshes
     assert dest == 0 and how == "held for FIFO room" and cycle > forced
     assert all(model.fifo_level(port, cycle) <= 4 for port in (0, 1))
+    assert next_dest == 1 and next_how == "idle" and next_cycle - cycle < 16
     model.drain()
     assert emitted_credits(model) == len(cells)
     assert_consistent(model)
+
+
+def _bank_stream_with_idles(rules=None, cycles=3 * REFRESH_INTERVAL):
+    # Both ports stream to rows 8 to 127 of bank 0, one cell every two cycles each, with one idle in
+    # every 1,024 forwarded cycles. Destination 80 (row 5) holds 255 credits at one token a service,
+    # so the bank always has a starved candidate. Row 0 gets no arrivals, so its refresh needs FIFO room.
+    rows = [8 + (37 * i) % 120 for i in range(120)]
+    cells = [(START + 10, 0, GRANT, 80, 255)]
+    for port in (0, 1):
+        slots = [slot for slot in range(cycles // 2) if (slot + 512 * port) % 1024 != 1023]
+        cells += [(START + 20 + 2 * slot + port, port, REQUEST, 16 * rows[(slot + 60 * port) % 120], 1)
+                  for slot in slots]
+    model = stream_model(cells, {1: Profile(0x0400, 1)}, rules)
+    model.run(START + 20 + cycles)
+    return model
+
+
+def test_forced_refresh_goes_ahead_of_steals():
+    # The refresh of destination 0 is forced 2,047 cycles after it fell due and takes the first FIFO room
+    model = _bank_stream_with_idles()
+    forced = CLEAR_CYCLES + 2 * REFRESH_INTERVAL - 1
+    served = {dest: cycle for cycle, dest, _ in model.refreshes}
+    assert forced < served[0] <= forced + 2 * 1024 + 64
+    assert [dest for _, dest, _ in model.refreshes] == list(range(len(model.refreshes)))
+    assert len(model.refreshes) >= 2
+    assert any(record.reason == "steal" for record in model.records)
+
+
+def test_forced_refresh_behind_steals_waits():
+    # With steals first, FIFO room goes to the starved candidate and the walk waits at row 0
+    model = _bank_stream_with_idles(Rules(refresh_ahead_of_steal=False))
+    forced = CLEAR_CYCLES + 2 * REFRESH_INTERVAL - 1
+    served = {dest: cycle for cycle, dest, _ in model.refreshes}
+    assert served.get(0, model.cycle) > forced + 2 * 1024 + 64
+    assert sum(record.reason == "steal" for record in model.records) >= 4
 
 
 # REFILL PRECISION
