@@ -86,9 +86,11 @@ AXI4-Lite slave
 ---------------
 
 The slave takes one write when s_axi_awvalid and s_axi_wvalid are both high
-and no write response is waiting, raising s_axi_awready and s_axi_wready
-together for one cycle. The response follows in the next cycle and is held
-until s_axi_bready. A read is taken when s_axi_arvalid is high and no read
+and no write response is waiting. s_axi_awready and s_axi_wready rise
+together at the first cfg_clk edge that finds both valids high and no write
+response waiting, and fall at the next; s_axi_arready does the same for
+s_axi_arvalid and read data. The response follows in the next cycle and is
+held until s_axi_bready. A read is taken when s_axi_arvalid is high and no read
 data is waiting; s_axi_rvalid follows in the next cycle and is held until
 s_axi_rready. Reads and writes run independently. A read taken in the same
 cycle as a write to the same register returns the value from before the
@@ -122,7 +124,8 @@ Offset Name          Access Reset      Fields
 0x034  RX1_DROPS     RO     0          counter 5: RX1 cells dropped at the port
 0x038  MALFORMED     RO     0          counter 6: cells with a bad kind or a zero count
 0x03C  RANGE_DROP    RO     0          counter 7: cells with dest at or above NUM_BANKS x 128
-0x040  SATURATED     RO     0          counter 8: arrivals that held a count at 1023
+0x040  SATURATED     RO     0          counter 8: arrivals that held a count at 1023; a waiting arrival into which
+                                        later cells were added counts once
 0x044  EMITTED       RO     0          counter 9: merged cells emitted by the pacer
 0x048  TX0_CELLS     RO     0          counter 10: cells sent on TX0
 0x04C  TX1_CELLS     RO     0          counter 11: cells sent on TX1
@@ -130,6 +133,8 @@ Offset Name          Access Reset      Fields
 ...    PROFILEn      RW     0x00FF1000 at 0x100 + 4 x n, n = 0 to 31
 0x17C  PROFILE31     RW     0x00FF1000
 ====== ============= ====== ========== ========================================================================
+
+The profiles' ceilings are the register slice's thresholds.
 
 Counters are 32 bits, count core-clock events, wrap at 2^32, and are cleared
 by the core reset, not by cfg_rst_n. Each IRQ_STATUS bit is set by the event
@@ -168,13 +173,13 @@ Fused operation                                  the arrival's increments are ad
                                                  so the merged cell may carry them
 Arrival while a steal holds its bank             the arrival issues one cycle later; later cells for its
                                                  destination are added into it
-Both RX FIFOs hold a cell, one cycle             one is read, alternating, RX0 first after core reset
+Both RX FIFOs hold a cell, one cycle             the one not read last is read, RX0 first after core reset
 Queue full (or no slot in the other queue)       no emission; the counts stay, the bucket is refilled,
                                                  and the flag is set again
 Request and grant both waiting                   one kind per pick, alternating (last_kind); grant only
                                                  when no request waits and the other way round
 Count would pass 1023                            held at 1023, SATURATED counts, the excess is lost
-Both TX queues hold a cell                       alternating, request first after core reset
+Both TX queues hold a cell                       the kind not sent last, request first after core reset
 EMIT_HOLD write while operations are in flight   operations picked up to cycle -2 keep their slots and emit
 (revision 2)                                     up to cycle 3; later ones emit nothing (Emission hold)
 EMIT_HOLD set while a queue is full              nothing more is emitted to any port; the full queue drains

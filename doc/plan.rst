@@ -114,12 +114,14 @@ Merge and classify
 ------------------
 
 The merge stage reads one FIFO entry per core cycle. When both FIFOs hold an
-entry it alternates between them, starting with RX0 after reset. It then
-drops, and counts, an entry that is:
+entry it reads the one that it did not read last, RX0 first after reset. It
+then drops, and counts, an entry that is:
 
 * a CRC error (RX_CRC_ERR of its port),
 * malformed: kind 2'b00 or 2'b11, or count zero (MALFORMED),
 * out of range: dest at or above NUM_BANKS x 128 (RANGE_DROP).
+
+An entry that fits more than one is counted in the first that applies.
 
 Every accepted cell counts in RX_CELLS of its port, and every drop count adds
 to RX_DROPS of its port, accepted or not. An accepted cell becomes an arrival:
@@ -349,8 +351,9 @@ Output queues and TX
 Each TX port has a request queue and a grant queue, each a 64 x 64 two-port
 SRAM with pointers. An emitted cell is written at S5. An empty queue passes a
 cell written in one cycle to the TX port in the next. The TX port takes one
-cell per forwarded cycle (two core cycles), alternating between the two
-queues when both hold cells, request first after reset. It appends the
+cell per forwarded cycle (two core cycles). When both queues hold cells it
+takes the kind that it did not send last, request first after reset. It
+appends the
 CRC-8, and the serializer sends bits 63:32 with the forwarded clock's rising
 edge and bits 31:0 with its falling edge.
 
