@@ -3,7 +3,7 @@ BENCH_DIR = build/bench
 BENCH_FILES = $(sort $(wildcard rtl/*.v)) $(sort $(wildcard models/*.v)) tb/cdu_tb.sv
 BENCH_THREADS ?= 4
 
-.PHONY: bench-build bench-wrap bench-compare bench-cells bench-cells-check
+.PHONY: bench-build bench-wrap bench-rules bench-compare bench-cells bench-cells-check
 bench-build:
 	mkdir -p $(BENCH_DIR)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Itb --top-module cdu_tb -j $(BENCH_THREADS) \
@@ -18,6 +18,28 @@ bench-wrap: bench-build
 	$(BENCH_DIR)/cdu_tb +test=wrap +period_ns=0.941176 > $(BENCH_DIR)/wrap.log 2>&1; \
 	  grep -E 'BENCH|ERROR' $(BENCH_DIR)/wrap.log | tail -3; \
 	  grep -qx 'BENCH PASS' $(BENCH_DIR)/wrap.log && ! grep -q 'BENCH FAIL' $(BENCH_DIR)/wrap.log
+
+# RULE RUNS
+# Runs of three interface rules beyond the sign-off bench's twelve: a counter clear or an IRQ_STATUS
+# write taken with a read, the AXI outputs through a cfg reset, and one-bank traffic at the least
+# idle share with the refresh walk past the time wrap. Every run is made, and the target fails
+# when any of them fails, crashes or lacks the pass line. stream_wrap takes about four minutes.
+RULES_DIR = $(BENCH_DIR)/rules
+RULES_RUNS = clear_edge reset_outputs stream_bank stream_wrap
+
+bench-rules: bench-build
+	mkdir -p $(RULES_DIR)
+	status=0; \
+	for run in $(RULES_RUNS); do \
+	  $(BENCH_DIR)/cdu_tb +test=$$run +period_ns=0.941176 > $(RULES_DIR)/$$run.log 2>&1; \
+	  code=$$?; \
+	  if [ $$code -eq 0 ] && grep -qx 'BENCH PASS' $(RULES_DIR)/$$run.log && ! grep -q 'BENCH FAIL' $(RULES_DIR)/$$run.log; then \
+	    echo "$$run: pass"; \
+	  else \
+	    echo "$$run: FAIL (exit $$code)"; grep -m6 '^ERROR' $(RULES_DIR)/$$run.log; status=1; \
+	  fi; \
+	done; \
+	exit $$status
 
 # REFERENCE MODEL AGAINST THE PINS
 # The runs whose cells all reach the core are repeated with the cell trace, and the model must
