@@ -198,10 +198,14 @@ module cdu_pacer #(
   wire forced_fusion = arrival_has_candidate & arrival_bank_starved & arrival_is_candidate;
   wire refresh_in_arrival_bank = arrival_valid && arrival_bank == refresh_bank;
   wire refresh_forced = refresh_late | (refresh_due & (&refresh_timer));
-  wire forced_refresh = refresh_forced & ~refresh_in_flight & ~forced_fusion
-                      & (~refresh_in_arrival_bank | fifo_room);
+  wire refresh_ready = refresh_forced & ~refresh_in_flight;
+  wire forced_refresh = refresh_ready & ~forced_fusion & (~refresh_in_arrival_bank | fifo_room);
+
+  // A steal excludes a forced fusion and has FIFO room, so a forced refresh
+  // that is ready always goes ahead of it. Writing it so keeps the candidate
+  // compare off the refresh terms.
   wire steal = arrival_has_candidate & arrival_bank_starved & ~arrival_is_candidate & fifo_room
-             & ~forced_refresh;
+             & ~refresh_ready;
   wire urgent = steal | forced_fusion | forced_refresh;
 
   // ROUND-ROBIN CHOICE
