@@ -103,14 +103,27 @@ foreach key [lsort -dictionary [array names bin_area]] {
 # A greedy cover of the logic bins from sites on a 4 um grid puts the first
 # groups where the reach needs them. It covers with a share of the reach, so
 # that legalization and repair can move cells a little without leaving it.
+# Each row also offers the easternmost site that fits within 2 um of the
+# core's east edge, since the strip between the last queue macro and that
+# edge is narrower than two grid steps and the grid can miss it.
 set grid [expr {round(4.0 * $dbu)}]
 set cover_reach [expr {$spare_reach * $spare_cover_share * $dbu}]
 set core [$block getCoreArea]
+set east_site [expr {[$core xMin] + ([$core xMax] - $group_width - [$core xMin]) / $site_width * $site_width}]
 set sites {}
 for {set y [$core yMin]} {$y + 2 * $row_height <= [$core yMax]} {incr y [expr {15 * $row_height}]} {
+  set last_x {}
   for {set x [$core xMin]} {$x + $group_width <= [$core xMax]} {incr x $grid} {
     set region [group_fits $x $y]
     if {$region ne ""} { lappend sites [list $x $y $region] }
+    set last_x $x
+  }
+  for {set x $east_site} {$x > $last_x && $x >= $east_site - round(2.0 * $dbu)} {incr x -$site_width} {
+    set region [group_fits $x $y]
+    if {$region ne ""} {
+      lappend sites [list $x $y $region]
+      break
+    }
   }
 }
 puts "cover sites [llength $sites]"
