@@ -18,7 +18,13 @@ source flow/macro_gates.tcl
 place_macro_gates
 
 # FIRST PLACEMENT
+# Timing-driven placement buffers and sizes as it spreads. The TX output nets
+# are held meanwhile, so that each lane stays a flop, an inverter and the port
+# buffer that comes next, as the tree stage requires.
+set tx_lane_nets [get_nets -of_objects [get_ports {tx0_data* tx0_frame* tx1_data* tx1_frame*}]]
+set_dont_touch $tx_lane_nets
 global_placement -timing_driven -density $place_density
+unset_dont_touch $tx_lane_nets
 
 # SCAN STITCH
 # Chains are stitched by location, so they need the first placement. The new
