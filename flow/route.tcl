@@ -85,16 +85,17 @@ estimate_parasitics -global_routing
 proc core_setup {} {
   return [get_property [lindex [find_timing_paths -scenes slow -path_delay max -group_path_count 1 -path_group core_clk] 0] slack]
 }
-# The TX lane ports are left out of the hold figure. Their paths are held
-# from repair (flow/cts.tcl) and judged by the lane table in both modes, one
-# corner a session as sign-off times them.
+# The TX lane and forwarded clock ports are left out of the hold figure.
+# Their paths are held from repair (flow/cts.tcl) and judged by the lane table
+# and sign-off in both modes, one corner a session. An endpoint is a pin, so
+# it is matched to the ports by name.
 proc worst_hold {} {
   set worst 1e9
-  set lanes [get_ports {tx0_data* tx0_frame* tx1_data* tx1_frame*}]
+  set lanes [lmap port [get_ports {tx0_data* tx0_frame* tx1_data* tx1_frame* tx0_clk tx1_clk}] { get_full_name $port }]
   foreach scene {slow fast shift_slow shift_fast} {
-    foreach path [find_timing_paths -scenes $scene -path_delay min -group_path_count 20 -sort_by_slack] {
+    foreach path [find_timing_paths -scenes $scene -path_delay min -group_path_count 80 -sort_by_slack] {
       set end [get_property $path endpoint]
-      if {[get_property $end is_port] && [lsearch -exact $lanes $end] >= 0} { continue }
+      if {[lsearch -exact $lanes [get_full_name $end]] >= 0} { continue }
       set worst [expr {min($worst, [get_property $path slack])}]
       break
     }
