@@ -65,7 +65,7 @@ $(PNR_DIR)/4_place.odb: $(PNR_DIR)/place.sum
 place: $(PNR_DIR)/4_place.odb
 
 # CLOCK TREE
-LATE_COMMON = $(FLOW_COMMON) flow/corners.tcl flow/tree_checks.tcl scripts/timing_report.tcl $(wildcard tools/hold_repair.tcl)
+LATE_COMMON = $(FLOW_COMMON) flow/corners.tcl flow/views_libs.tcl flow/tree_checks.tcl scripts/timing_report.tcl $(wildcard tools/hold_repair.tcl)
 $(PNR_DIR)/cts.sum: $(PNR_DIR)/4_place.odb $(LATE_COMMON) flow/cts.tcl flow/hold_trim.tcl flow/scan_reorder.tcl flow/scan_chains.tcl scripts/clock_report.tcl $(wildcard tools/clock_tree.tcl) FORCE
 	$(checksums)
 
@@ -128,7 +128,7 @@ final: $(PNR_DIR)/final.def
 
 # SHIFT-MODE TIMING
 # The final layout in shift mode, on the parasitics that the final stage extracted.
-$(PNR_DIR)/final_shift_timing.rpt: $(PNR_DIR)/final.def scripts/mode_report.tcl constraints/shift.sdc
+$(PNR_DIR)/final_shift_timing.rpt: $(PNR_DIR)/final.def scripts/mode_report.tcl flow/corners.tcl flow/views_libs.tcl constraints/shift.sdc
 	MODE=shift $(call layout_stage,scripts/mode_report.tcl,$(PNR_DIR)/shift_timing.log)
 
 shift-timing: $(PNR_DIR)/final_shift_timing.rpt

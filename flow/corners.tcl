@@ -1,21 +1,14 @@
 # LIBRARIES
 # The later stages time the slow corner for setup and both corners for hold.
 # The register files have one typical view, which serves both corners under
-# the derates of the constraints.
+# the derates of the constraints. Both modes read the views' libraries, with
+# the clock gates' arcs as sign-off times them.
+source flow/views_libs.tcl
 define_corners slow fast
-set vt_names {L LVT R RVT SL SLVT}
-set corner_libraries {}
+set scene_libraries {}
 foreach {corner process} {slow SS fast FF} {
-  foreach flavor $flavors {
-    set vt [dict get $vt_names $flavor]
-    foreach group {AO INVBUF OA SIMPLE SEQ} {
-      dict lappend corner_libraries $corner [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${process}_nldm_2*]] 0]
-    }
-  }
-  foreach master [list $bank_master $queue_master] {
-    dict lappend corner_libraries $corner $lib_dir/$master.lib
-  }
-  foreach library [dict get $corner_libraries $corner] {
+  dict set scene_libraries $corner [corner_libraries $process]
+  foreach library [dict get $scene_libraries $corner] {
     read_liberty -corner $corner $library
   }
 }
@@ -35,10 +28,10 @@ set_mode $mode
 # then go back to the first mode. Reading constraints resets the estimated
 # wire values, which the caller sets again.
 proc add_shift_mode {} {
-  global corner_libraries mode
+  global scene_libraries mode
   set_mode shift
   foreach corner {slow fast} {
-    define_scene shift_$corner -mode shift -liberty [dict get $corner_libraries $corner]
+    define_scene shift_$corner -mode shift -liberty [dict get $scene_libraries $corner]
   }
   uplevel #0 {
     set sdc_file constraints/shift.sdc
