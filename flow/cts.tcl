@@ -416,7 +416,7 @@ global_connect
 # CHECKS
 check_macros
 check_supplies cells
-check_endpoints_after_tree
+check_endpoints_in_modes
 
 # REPORTS
 estimate_parasitics -placement

@@ -304,7 +304,7 @@ if {$antenna_violations > 0} { refuse $lines "$antenna_violations nets break the
 check_placement -verbose
 check_macros
 check_supplies cells
-check_endpoints_after_tree
+check_endpoints_in_modes
 
 # The database is written before extraction, and takes its final name only
 # once timing is known not to be worse.

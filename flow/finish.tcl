@@ -71,3 +71,10 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts $report [format "signal_wire_um %.0f" [expr {$wire / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
 close $report
+
+# SHIFT MODE ENDPOINTS
+# Shift mode is added last, because its scenes take no parasitics here and
+# the reports above time the functional mode alone.
+add_shift_mode
+set_mode shift
+check_endpoints_after_tree shift

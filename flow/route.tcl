@@ -148,6 +148,6 @@ puts "router markers after detailed route: [count_markers $build_dir/route_drc.r
 check_placement -verbose
 check_macros
 check_supplies cells
-check_endpoints_after_tree
+check_endpoints_in_modes
 
 write_db $build_dir/6_route.odb
