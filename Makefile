@@ -25,7 +25,7 @@ FLOW_COMMON = flow/settings.tcl flow/checks.tcl flow/load.tcl flow/lefs.tcl flow
 FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/units.tcl flow/macros.tcl flow/pins.tcl flow/regions.tcl flow/power.tcl
 SCAN_SCRIPTS = $(wildcard flow/scan_swap.tcl flow/scan_stitch.tcl flow/scan_chains.tcl)
 
-.PHONY: all synth floorplan global place cts route eco eco-case eco-case-bad final gds shift-timing report picture ci check check-floorplan check-floorplan-bad check-spares check-spares-bad spare-list early clean-pnr FORCE
+.PHONY: all synth floorplan global place cts route eco eco-case eco-case-bad final gds shift-timing shift-endpoints shift-libs-bad report picture ci check check-floorplan check-floorplan-bad check-spares check-spares-bad spare-list early clean-pnr FORCE
 all: place
 
 # SYNTHESIS
@@ -132,6 +132,43 @@ $(PNR_DIR)/final_shift_timing.rpt: $(PNR_DIR)/final.def scripts/mode_report.tcl 
 	MODE=shift $(call layout_stage,scripts/mode_report.tcl,$(PNR_DIR)/shift_timing.log)
 
 shift-timing: $(PNR_DIR)/final_shift_timing.rpt
+
+# SHIFT-MODE ENDPOINTS
+# The endpoint check of the later stages, in shift mode on a stage's DEF, must pass both in the
+# router and in OpenROAD, whose timer writes the hand-off constraints. The bad case reads the
+# kit's own sequential libraries, from a folder of links with a copy of flow/ that skips the
+# corrected copies, and runs in OpenROAD, where scan_en then drops the clock gates' rising arc.
+# The check must refuse the flops and register files behind the gates. The router's timer keeps
+# that arc and would pass the bad case.
+SHIFT_CHECK_DEF ?= $(PNR_DIR)/5_cts.def
+SHIFT_CHECK_DIR = $(PNR_DIR)/shift_check
+SHIFT_BAD_DIR = $(SHIFT_CHECK_DIR)/kit_libraries
+SHIFT_SESSION = openroad -no_init -no_splash -threads 4 -exit
+shift_check = DEF=$(abspath $(SHIFT_CHECK_DEF)) $(SHIFT_SESSION) flow/shift_endpoints.tcl > $(1) 2>&1
+
+shift-endpoints:
+	@test -f $(SHIFT_CHECK_DEF) || { echo "missing $(SHIFT_CHECK_DEF): build it first"; false; }
+	@mkdir -p $(SHIFT_CHECK_DIR)
+	@DEF=$(SHIFT_CHECK_DEF) $(call layout_stage,flow/shift_endpoints.tcl,$(SHIFT_CHECK_DIR)/router.log) > /dev/null \
+	  || { grep 'FLOW FAIL' $(SHIFT_CHECK_DIR)/router.log || tail -5 $(SHIFT_CHECK_DIR)/router.log; false; }
+	@$(call shift_check,$(SHIFT_CHECK_DIR)/openroad.log) \
+	  || { grep 'FLOW FAIL' $(SHIFT_CHECK_DIR)/openroad.log || tail -5 $(SHIFT_CHECK_DIR)/openroad.log; false; }
+	grep -H 'in shift mode' $(SHIFT_CHECK_DIR)/router.log $(SHIFT_CHECK_DIR)/openroad.log
+
+shift-libs-bad: tests/cases/shift_libs_kit.sed
+	@test -f $(SHIFT_CHECK_DEF) || { echo "missing $(SHIFT_CHECK_DEF): build it first"; false; }
+	@rm -rf $(SHIFT_BAD_DIR)
+	@mkdir -p $(SHIFT_BAD_DIR)/build
+	@cp -r flow $(SHIFT_BAD_DIR)/
+	@ln -s $(CURDIR)/tools $(CURDIR)/constraints $(SHIFT_BAD_DIR)/
+	@sed -f tests/cases/shift_libs_kit.sed flow/views_libs.tcl > $(SHIFT_BAD_DIR)/flow/views_libs.tcl
+	@! cmp -s flow/views_libs.tcl $(SHIFT_BAD_DIR)/flow/views_libs.tcl || { echo "the damage changed nothing"; exit 1; }
+	@! ( cd $(SHIFT_BAD_DIR) && $(call shift_check,check.log) ) || { echo "the check passed the kit's libraries"; exit 1; }
+	@test ! -e $(SHIFT_BAD_DIR)/build/liberty || { echo "the bad case read corrected libraries"; exit 1; }
+	grep -E '^clock pins with one clock edge in shift mode: ' $(SHIFT_BAD_DIR)/check.log
+	grep -o -E '^FLOW FAIL: [0-9]+ clock pins see one clock edge in shift mode' $(SHIFT_BAD_DIR)/check.log
+	@grep -q -E 'fakeregfile_[0-9x]+/rclk' $(SHIFT_BAD_DIR)/check.log && grep -q -E 'fakeregfile_[0-9x]+/wclk' $(SHIFT_BAD_DIR)/check.log \
+	  && grep -q -E ' SDFH[^ ]*/CLK' $(SHIFT_BAD_DIR)/check.log || { echo "the check missed the flops or register files behind the gates"; exit 1; }
 
 # GDS
 # The register files have no layout in the kit and are streamed as empty cells.

@@ -1,0 +1,1 @@
+/set library \[gate_library \$library\]/d
