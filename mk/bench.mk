@@ -22,10 +22,11 @@ bench-wrap: bench-build
 # RULE RUNS
 # Runs of three interface rules beyond the sign-off bench's twelve: a counter clear or an IRQ_STATUS
 # write taken with a read, the AXI outputs through a cfg reset, and one-bank traffic at the least
-# idle share with the refresh walk past the time wrap. Every run is made, and the target fails
-# when any of them fails, crashes or lacks the pass line. stream_wrap takes about four minutes.
+# idle share, with the refresh walk past the time wrap and with forced refreshes in the streamed
+# bank held to the model's cells. Every run is made, and the target fails when any of them fails,
+# crashes or lacks the pass line. stream_wrap takes about four minutes.
 RULES_DIR = $(BENCH_DIR)/rules
-RULES_RUNS = clear_edge reset_outputs stream_bank stream_wrap
+RULES_RUNS = clear_edge reset_outputs stream_bank stream_wrap stream_refresh
 
 bench-rules: bench-build
 	mkdir -p $(RULES_DIR)
@@ -68,19 +69,21 @@ bench-compare: bench-build
 	  echo "hold $$shift cycle: $$(tail -1 $(COMPARE_DIR)/hold_shift$$shift.txt)"; \
 	done
 
-# EXPECTED CELLS OF ONE_BANK AND HOLD
-# The one_bank and hold runs hold every TX cell to the reference model's, in order and cycle.
-# Each file comes from a trace of its run and the model. bench-cells writes them again.
-# bench-cells-check requires the committed files to equal fresh ones, the runs to pass with
-# them, and the runs to fail on a copy in which one cell leaves two cycles late, and the hold
-# run also on files whose changes of EMIT_HOLD reach the model a cycle early or late. The hold
-# file's header names the target that wrote it while revision 2 was a patch (eco-bench-cells);
-# the file is unchanged since, so the generator keeps that line.
+# EXPECTED CELLS OF ONE_BANK, HOLD AND STREAM_REFRESH
+# These runs hold every TX cell to the reference model's, in order and cycle. Each file comes
+# from a trace of its run and the model. bench-cells writes them again. bench-cells-check
+# requires the committed files to equal fresh ones, the runs to pass with them, and the runs to
+# fail on a copy in which one cell leaves two cycles late, and the hold run also on files whose
+# changes of EMIT_HOLD reach the model a cycle early or late. The hold file's header names the
+# target that wrote it while revision 2 was a patch (eco-bench-cells); the file is unchanged
+# since, so the generator keeps that line. The model takes about 40 seconds on stream_refresh.
 CELLS_DIR = $(BENCH_DIR)/cells
 CELLS_FILE = tb/one_bank_cells.hex
 CELLS_RUN = $(BENCH_DIR)/cdu_tb +test=one_bank +period_ns=0.941176
 HOLD_FILE = tb/hold_cells.hex
 HOLD_RUN = $(BENCH_DIR)/cdu_tb +test=hold +period_ns=0.941176
+REFRESH_FILE = tb/stream_refresh_cells.hex
+REFRESH_RUN = $(BENCH_DIR)/cdu_tb +test=stream_refresh +period_ns=0.941176
 
 bench-cells: bench-build
 	mkdir -p $(CELLS_DIR)
@@ -88,6 +91,8 @@ bench-cells: bench-build
 	python3 scripts/expected_cells.py $(CELLS_DIR)/trace.log $(CELLS_FILE)
 	$(HOLD_RUN) +trace +no_expected_cells > $(CELLS_DIR)/hold_trace.log 2>&1
 	python3 scripts/expected_cells.py --run hold $(CELLS_DIR)/hold_trace.log $(HOLD_FILE)
+	$(REFRESH_RUN) +trace +no_expected_cells > $(CELLS_DIR)/refresh_trace.log 2>&1
+	python3 scripts/expected_cells.py --run stream_refresh $(CELLS_DIR)/refresh_trace.log $(REFRESH_FILE)
 
 bench-cells-check: bench-build
 	mkdir -p $(CELLS_DIR)
@@ -112,3 +117,13 @@ bench-cells-check: bench-build
 	  $(HOLD_RUN) +expected_cells=$(CELLS_DIR)/hold_shift$$shift.hex > $(CELLS_DIR)/hold_shift$$shift.log 2>&1; \
 	  grep -m1 '^ERROR' $(CELLS_DIR)/hold_shift$$shift.log; grep -qx 'BENCH FAIL' $(CELLS_DIR)/hold_shift$$shift.log || exit 1; \
 	done
+	$(REFRESH_RUN) +trace +no_expected_cells > $(CELLS_DIR)/refresh_trace.log 2>&1
+	python3 scripts/expected_cells.py --run stream_refresh $(CELLS_DIR)/refresh_trace.log \
+	  $(CELLS_DIR)/refresh_fresh.hex > $(CELLS_DIR)/refresh_fresh.txt
+	cmp $(CELLS_DIR)/refresh_fresh.hex $(REFRESH_FILE)
+	$(REFRESH_RUN) > $(CELLS_DIR)/refresh_compared.log 2>&1; grep -qx 'BENCH PASS' $(CELLS_DIR)/refresh_compared.log
+	grep 'compared with the model' $(CELLS_DIR)/refresh_compared.log
+	python3 scripts/expected_cells.py --run stream_refresh --move-cell 3000 $(CELLS_DIR)/refresh_trace.log \
+	  $(CELLS_DIR)/refresh_moved.hex > /dev/null
+	$(REFRESH_RUN) +expected_cells=$(CELLS_DIR)/refresh_moved.hex > $(CELLS_DIR)/refresh_moved.log 2>&1; \
+	  grep -m1 '^ERROR' $(CELLS_DIR)/refresh_moved.log; grep -qx 'BENCH FAIL' $(CELLS_DIR)/refresh_moved.log
