@@ -240,15 +240,26 @@ merge stage nothing.
 Each bank has one read per cycle, so under full-rate traffic to many
 destinations of one bank every read is taken by an arrival, and a steal costs
 an arrival's read. The FIFO condition lets steals use only the link's spare
-cycles (rate-matching idles and a slower forwarded clock), so a steal never
-overruns a FIFO. A candidate whose destination gets no arrivals then waits for
-those spare cycles: at least one idle in every 256 forwarded cycles on each
-port bounds its wait to a few hundred cycles. A stream to one destination
-loses nothing to a steal, since the waiting arrival absorbs its next cell, so
-a pending destination beside it is served within about 32 cycles whatever the
-link's idles. One-bank traffic over random rows reaches about 0.97 emissions
-per cycle, because an arrival whose destination is in flight cannot fuse. No
-credit is lost.
+cycles (idles and a slower forwarded clock), so a steal never overruns a
+FIFO. Such a read is never given back by a link without spare cycles, so the
+interface specification requires at least one idle in every 1,024 forwarded
+cycles on each RX link. At core_clk / 2 each link then leaves the merge stage
+at least one spare read in every 2,048 core cycles, and the FIFO that a steal
+or a forced refresh left above 4 entries comes back within 2,048 cycles and
+the few cycles of its synchronizers. A forced refresh goes ahead of a steal
+(see Refresh), so a starved candidate is taken within two such periods, about
+4,200 cycles. A candidate whose destination gets no arrivals waits for the
+flagged rows ahead of it in its bank, each taken by its own next arrival or by
+a steal in a spare cycle, so its wait grows with them. With the least share of
+idles on each port and arrivals on every other row of its bank, it waited up
+to 2,584 cycles between services in the testbench's stream runs, and each
+service sends at most its ceiling. A stream
+to one destination loses nothing to a steal, since the waiting arrival absorbs
+its next cell, so a pending destination beside it is served within about 32
+cycles whatever the link's idles. At 16 banks, where each bank's rows split
+evenly between the TX ports, one-bank traffic over random rows reaches about
+0.97 emissions per cycle, because an arrival whose destination is in flight
+cannot fuse. No credit is lost.
 
 Refresh. last_time is 23 bits and wraps every 2^23 core cycles (7.9 ms). The
 difference of two times is correct only while an entry is serviced more often
