@@ -394,6 +394,68 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 
+# TX LEAF TIMING
+# The TX lanes are port registers, which sign-off holds within 47 ps (5% of
+# the period) of the mean register arrival, and each forwarded clock leaves
+# at its leaf's arrival plus about 115 ps, under the 420 ps budget. A leaf
+# that comes more than 42 ps ahead of the mean at SS takes more delay at its
+# cluster, in the path that the lanes and the forwarded clock share: its
+# delay buffer is made weaker, then a second one follows it. The first step
+# that brings the lead under 42 ps is kept, or the last one that keeps the
+# forwarded clock under 414 ps. Both limits leave room for the step to
+# routed wires.
+source scripts/clock_arrivals.tcl
+set tx_lead_limit 42.0
+set tx_insertion_cap 414.0
+set register_mean [dict get [group_figures [clock_sinks core_clk] slow core_clk] mean]
+proc tx_leaf_figures {port} {
+  set lanes [get_pins -quiet [list u_${port}.lane_data*/CLK u_${port}.lane_frame*/CLK]]
+  set lead [expr {$::register_mean - [dict get [group_figures $lanes slow core_clk] min]}]
+  set insertion [clock_arrival [get_ports ${port}_clk] slow ${port}_clk]
+  return [list $lead $insertion]
+}
+foreach port {tx0 tx1} {
+  set delay [$block findInst ${port}_launch_delay]
+  set leaf [$block findInst ${port}_launch_leaf]
+  set second NULL
+  unset_dont_touch [get_cells [list [$delay getName] [$leaf getName]]]
+  lassign [tx_leaf_figures $port] lead insertion
+  set taken base
+  foreach step {{first BUFx3} {first BUFx2} {second BUFx4f} {second BUFx2}} {
+    if {$lead <= $tx_lead_limit} { break }
+    lassign $step stage cell
+    set master ${cell}_ASAP7_75t_L
+    if {$stage eq "first"} {
+      set undo [list replace_cell [$delay getName] [[$delay getMaster] getName]]
+      replace_cell [$delay getName] $master
+    } elseif {$second eq "NULL"} {
+      set delayed [[$delay findITerm Y] getNet]
+      set inserted [insert_buffer -buffer_cell $master -net [$delayed getName] \
+        -buffer_name ${port}_launch_delay_second -net_name ${port}_launch_delayed_second \
+        -location [lmap value [$delay getLocation] { expr {double($value) / $dbu} }]]
+      set second [$block findInst [get_full_name $inserted]]
+      set undo [list remove_buffers [list [$second getName]]]
+    } else {
+      set undo [list replace_cell [$second getName] [[$second getMaster] getName]]
+      replace_cell [$second getName] $master
+    }
+    estimate_parasitics -placement
+    lassign [tx_leaf_figures $port] step_lead step_insertion
+    if {$step_insertion > $tx_insertion_cap} {
+      {*}$undo
+      if {$stage eq "second" && [string match *BUFx4f* $master]} { set second NULL }
+      estimate_parasitics -placement
+      break
+    }
+    lassign [list $step_lead $step_insertion $step] lead insertion taken
+  }
+  set held [list [$delay getName] [$leaf getName]]
+  if {$second ne "NULL"} { lappend held [$second getName] }
+  set_dont_touch [get_cells $held]
+  puts [format "%s leaf %.1f ps ahead of the register mean of %.1f ps, forwarded clock %.1f ps at SS, delay step %s" \
+    $port $lead $register_mean $insertion $taken]
+}
+
 # REPAIR
 # Hold is repaired at both corners of both modes with a small margin, for
 # the step from estimated to extracted wires. Shift mode adds the paths into
