@@ -63,9 +63,10 @@ ci-function:
 ci-model:
 	python3 -m pytest -q -p no:cacheprovider tests/model
 
-# MODEL AGAINST THE RTL
+# MODEL AGAINST THE RTL, AND THE RULE RUNS
+# The rule runs use the same bench build, beyond the sign-off bench's twelve.
 ci-compare:
-	$(CI_MAKE) bench-compare bench-cells-check BENCH_THREADS=$(CI_BENCH_THREADS)
+	$(CI_MAKE) bench-compare bench-cells-check bench-rules BENCH_THREADS=$(CI_BENCH_THREADS)
 
 # FLOW TO GLOBAL PLACEMENT
 # The stages fail on an unconstrained endpoint, a constraint that matches nothing, an

@@ -2,7 +2,7 @@
 # make signoff builds the block from the checkout to GDS, runs the sign-off command and then
 # the project's own checks, and fails when any of them fails. Every check runs even when an
 # earlier one fails, so that one run lists all that is open.
-OWN_CHECKS = scan-sim reset-sim lanes clocks targets gate-enables check-spares check-spares-bad edge-check edge-check-bad
+OWN_CHECKS = scan-sim reset-sim lanes clocks targets gate-enables check-spares check-spares-bad edge-check edge-check-bad bench-rules shift-endpoints shift-libs-bad
 
 .PHONY: signoff own-checks
 signoff: $(PNR_DIR)/final.gds
