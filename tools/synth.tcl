@@ -2,7 +2,11 @@ lassign $argv out_dir threads num_banks
 source [file join [file dirname [info script]] synth_setup.tcl]
 
 # SYNTHESIS
-synthesize -effort high -stages $out_dir/stages
+# The die is fixed for a 53% starting utilization. One build's cell area moves by some 2% with the
+# order in which gates are met, about half a point of utilization, so two builds are made and the
+# better by the estimate is kept. At the RTL of commit 4daeda9, one build gave 10,607.8 um2
+# of cells (53.55% at the floorplan) and two builds 10,549.9 um2; both prove equivalent.
+synthesize -effort high -tries 2 -stages $out_dir/stages
 write_netlist $out_dir/cdu.v
 write_register_record $out_dir/registers.tsv
 write_reference $out_dir/reference.v
