@@ -184,7 +184,8 @@ verdict [expr {$high_wires == 0}] "$high_wires signal wires above M7"
 
 # SCAN CHAINS
 # Each chain is traced from scan_in[i] through buffers, inverters and lockup
-# latches, counting the scan flops, to scan_out[i].
+# latches, counting the scan flops, to scan_out[i]. Repair may put a clock
+# inverter (CKINVDC) on a scan net too, so those are inverters here as well.
 proc chain_step {net} {
   set pending [list $net]
   set found {}
@@ -203,7 +204,7 @@ proc chain_step {net} {
         lappend found [list flop [[$inst findITerm $out] getNet]]
       } elseif {[regexp {^(DLL|DHL)} $master] && $pin eq "D"} {
         lappend found [list latch [[$inst findITerm Q] getNet]]
-      } elseif {[regexp {^(BUF|HB|INV)} $master] || ([regexp {^AND} $master] && [lsearch {A B} $pin] >= 0)} {
+      } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master] || ([regexp {^AND} $master] && [lsearch {A B} $pin] >= 0)} {
         set output [$inst findITerm Y]
         if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
       }
