@@ -11,17 +11,12 @@ set corner $::env(CORNER)
 set scene_names {SS slow FF fast}
 if {![dict exists $scene_names $corner]} { fail "corner '$corner' is neither SS nor FF" }
 set scene [dict get $scene_names $corner]
+# The libraries are the flow's and sign-off's: the sequential ones are the
+# copies whose clock gates keep their rising arc when scan_en holds SE, so
+# that shift mode times the flops behind the gates here too.
 define_corners $scene
-set vt_names {L LVT R RVT SL SLVT}
-foreach flavor $flavors {
-  set vt [dict get $vt_names $flavor]
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    read_liberty -corner $scene [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*]] 0]
-  }
-}
-foreach master [list $bank_master $queue_master] {
-  read_liberty -corner $scene $lib_dir/$master.lib
-}
+source flow/views_libs.tcl
+read_view_libraries $corner $scene
 
 # DESIGN
 set database $::env(DEF)
