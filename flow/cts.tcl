@@ -397,16 +397,28 @@ report_worst_slack -min
 # TX LEAF TIMING
 # The TX lanes are port registers, which sign-off holds within 47 ps (5% of
 # the period) of the mean register arrival, and each forwarded clock leaves
-# at its leaf's arrival plus about 115 ps, under the 420 ps budget. A leaf
-# that comes more than 42 ps ahead of the mean at SS takes more delay at its
-# cluster, in the path that the lanes and the forwarded clock share: its
-# delay buffer is made weaker, then a second one follows it. The first step
-# that brings the lead under 42 ps is kept, or the last one that keeps the
-# forwarded clock under 414 ps. Both limits leave room for the step to
-# routed wires.
+# at its leaf's arrival plus about 115 ps, under the 420 ps budget. In shift
+# mode the tester samples the lanes at the mean register arrival, so the
+# further the leaf runs ahead of the mean, the less of the lanes' flop-to-pin
+# delay (about 50 ps at FF) is left for their shift hold. The leaf's delay
+# chain, in the path that the lanes and the forwarded clock share, so that
+# their functional window stays as it is, therefore takes the arrival
+# nearest 30 ps ahead of the mean at SS that keeps the forwarded clock under
+# 410 ps. Each chain below is tried, from the one buffer of the tree stage
+# to three buffers; one weaker cell moves the leaf by 10 ps or more, so the
+# chains mix sizes to fill the steps in between. Routed wires have added up
+# to 6 ps to the lead and to the forwarded clock.
 source scripts/clock_arrivals.tcl
-set tx_lead_limit 42.0
-set tx_insertion_cap 414.0
+set tx_lead_target 30.0
+set tx_insertion_cap 410.0
+set tx_chains {
+  {BUFx4f} {BUFx3} {BUFx2}
+  {BUFx4f BUFx12f} {BUFx3 BUFx12f} {BUFx2 BUFx12f} {BUFx4f BUFx4f} {BUFx3 BUFx4f}
+  {BUFx2 BUFx4f} {BUFx2 BUFx3} {BUFx2 BUFx2}
+  {BUFx4f BUFx12f BUFx12f} {BUFx4f BUFx4f BUFx12f} {BUFx3 BUFx4f BUFx12f} {BUFx4f BUFx4f BUFx4f}
+  {BUFx2 BUFx12f BUFx12f} {BUFx3 BUFx4f BUFx4f} {BUFx2 BUFx4f BUFx12f} {BUFx2 BUFx3 BUFx12f}
+  {BUFx2 BUFx2 BUFx12f} {BUFx2 BUFx2 BUFx4f} {BUFx2 BUFx2 BUFx3} {BUFx2 BUFx2 BUFx2}
+}
 set register_mean [dict get [group_figures [clock_sinks core_clk] slow core_clk] mean]
 proc tx_leaf_figures {port} {
   set lanes [get_pins -quiet [list u_${port}.lane_data*/CLK u_${port}.lane_frame*/CLK]]
@@ -414,46 +426,52 @@ proc tx_leaf_figures {port} {
   set insertion [clock_arrival [get_ports ${port}_clk] slow ${port}_clk]
   return [list $lead $insertion]
 }
+# Makes the port's delay chain the given cells, inserting or removing
+# buffers at its end, and returns the chain's instances.
+proc set_tx_chain {port instances cells} {
+  global block dbu
+  set first [lindex $instances 0]
+  while {[llength $instances] > [llength $cells]} {
+    remove_buffers [list [[lindex $instances end] getName]]
+    set instances [lrange $instances 0 end-1]
+  }
+  while {[llength $instances] < [llength $cells]} {
+    set index [llength $instances]
+    set cell [lindex $cells $index]_ASAP7_75t_L
+    set delayed [[[lindex $instances end] findITerm Y] getNet]
+    set inserted [insert_buffer -buffer_cell $cell -net [$delayed getName] \
+      -buffer_name ${port}_launch_delay_$index -net_name ${port}_launch_delayed_$index \
+      -location [lmap value [$first getLocation] { expr {double($value) / $dbu} }]]
+    lappend instances [$block findInst [get_full_name $inserted]]
+  }
+  foreach instance $instances cell $cells {
+    set master ${cell}_ASAP7_75t_L
+    if {[[$instance getMaster] getName] ne $master} { replace_cell [$instance getName] $master }
+  }
+  estimate_parasitics -placement
+  return $instances
+}
 foreach port {tx0 tx1} {
   set delay [$block findInst ${port}_launch_delay]
   set leaf [$block findInst ${port}_launch_leaf]
-  set second NULL
   unset_dont_touch [get_cells [list [$delay getName] [$leaf getName]]]
-  lassign [tx_leaf_figures $port] lead insertion
-  set taken base
-  foreach step {{first BUFx3} {first BUFx2} {second BUFx4f} {second BUFx2}} {
-    if {$lead <= $tx_lead_limit} { break }
-    lassign $step stage cell
-    set master ${cell}_ASAP7_75t_L
-    if {$stage eq "first"} {
-      set undo [list replace_cell [$delay getName] [[$delay getMaster] getName]]
-      replace_cell [$delay getName] $master
-    } elseif {$second eq "NULL"} {
-      set delayed [[$delay findITerm Y] getNet]
-      set inserted [insert_buffer -buffer_cell $master -net [$delayed getName] \
-        -buffer_name ${port}_launch_delay_second -net_name ${port}_launch_delayed_second \
-        -location [lmap value [$delay getLocation] { expr {double($value) / $dbu} }]]
-      set second [$block findInst [get_full_name $inserted]]
-      set undo [list remove_buffers [list [$second getName]]]
-    } else {
-      set undo [list replace_cell [$second getName] [[$second getMaster] getName]]
-      replace_cell [$second getName] $master
+  set instances [list $delay]
+  set best {}
+  foreach cells $tx_chains {
+    set instances [set_tx_chain $port $instances $cells]
+    lassign [tx_leaf_figures $port] lead insertion
+    puts [format "%s chain %-24s leaf %.1f ps ahead, forwarded clock %.1f ps" $port $cells $lead $insertion]
+    if {$insertion > $tx_insertion_cap} { continue }
+    if {![llength $best] || abs($lead - $tx_lead_target) < abs([lindex $best 1] - $tx_lead_target)} {
+      set best [list $cells $lead $insertion]
     }
-    estimate_parasitics -placement
-    lassign [tx_leaf_figures $port] step_lead step_insertion
-    if {$step_insertion > $tx_insertion_cap} {
-      {*}$undo
-      if {$stage eq "second" && [string match *BUFx4f* $master]} { set second NULL }
-      estimate_parasitics -placement
-      break
-    }
-    lassign [list $step_lead $step_insertion $step] lead insertion taken
   }
-  set held [list [$delay getName] [$leaf getName]]
-  if {$second ne "NULL"} { lappend held [$second getName] }
-  set_dont_touch [get_cells $held]
-  puts [format "%s leaf %.1f ps ahead of the register mean of %.1f ps, forwarded clock %.1f ps at SS, delay step %s" \
-    $port $lead $register_mean $insertion $taken]
+  if {![llength $best]} { fail "$port: no delay chain keeps the forwarded clock under $tx_insertion_cap ps" }
+  lassign $best cells lead insertion
+  set instances [set_tx_chain $port $instances $cells]
+  set_dont_touch [get_cells [concat [list [$leaf getName]] [lmap instance $instances { $instance getName }]]]
+  puts [format "%s leaf %.1f ps ahead of the register mean of %.1f ps, forwarded clock %.1f ps at SS, delay chain %s" \
+    $port $lead $register_mean $insertion $cells]
 }
 
 # REPAIR
