@@ -98,6 +98,20 @@ set summary [format "setup misses %d, hold misses %d, slew %d, capacitance %d, f
   $setup_misses $hold_misses {*}[dict values [dict get $before electrical]]]
 puts "ECO input: $summary"
 
+# TX LANE WINDOW
+# A TX lane that keeps less than the lane table's 10 ps of setup against its
+# forwarded clock at SS gets a later clock edge: the clock's port buffer,
+# which the tree stage matched to its lanes' BUFx6f, becomes a BUFx4f. On
+# one routed layout that took TX0 from 9.3 to 12.2 ps of setup at SS and
+# its hold there from 47.0 to 43.5 ps.
+set tx_setup_floor 10.0
+set tx_swaps {}
+foreach port {tx0 tx1} {
+  set key [list slow setup ${port}_clk]
+  if {![dict exists $before slacks $key]} { fail "no setup figure for ${port}_clk at SS" }
+  if {[lindex [dict get $before slacks $key] 0] < $tx_setup_floor} { lappend tx_swaps $port }
+}
+
 proc write_report {lines} {
   global eco_report before scenes
   set after [expr {[info exists ::after] ? $::after : ""}]
@@ -131,7 +145,7 @@ proc write_report {lines} {
 # With nothing to repair, no routing round runs and the routed database is
 # passed on as it is. The copy gets the current time, or make would find it
 # older than its checksums and run the stage again.
-if {$setup_misses + $hold_misses + $electrical_misses == 0} {
+if {$setup_misses + $hold_misses + $electrical_misses == 0 && ![llength $tx_swaps]} {
   file copy -force $stage_input $stage_output
   file mtime $stage_output [clock seconds]
   write_report [list "ECO on $stage_input" \
@@ -186,6 +200,17 @@ foreach scene $scenes {
 }
 if {$hold_misses > 0 || $hold_worst < 0} {
   repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+}
+
+foreach port $tx_swaps {
+  set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_ports ${port}_clk]] -filter "direction == output"]]
+  if {[llength $buffer] != 1 || ![string match BUFx6f_* [get_property $buffer ref_name]]} {
+    fail "${port}_clk is not driven by the BUFx6f that the tree stage matched to its lanes"
+  }
+  unset_dont_touch $buffer
+  replace_cell [get_full_name $buffer] BUFx4f_ASAP7_75t_L
+  set_dont_touch $buffer
+  puts "ECO: ${port}_clk port buffer [get_full_name $buffer] made a BUFx4f"
 }
 
 # LEGAL PLACEMENT
@@ -284,6 +309,7 @@ foreach net [$block getNets] {
 
 set lines [list "ECO on $stage_input" \
   "before: $summary" \
+  "forwarded clock port buffers made BUFx4f: [expr {[llength $tx_swaps] ? [join $tx_swaps {, }] : {none}}]" \
   "cells: $added added, $resized resized, $removed removed, $moved moved by legal placement" \
   "nets: [llength $rerouted] routed again ($destroyed had their wires taken out), $rewired others rewired by the router" \
   "router markers: $route_markers after detailed route, $layout_markers in the whole layout" \
