@@ -52,4 +52,6 @@ eco-bench-2      reservation gate    bench, mutants  \-    \-     \-    \-      
 clock-gates-1    gated macro clocks  sign-off (PASS) +23.3 0      +8.2  0        0   6,572      ded1050
 power-1          gated macro clocks  sign-off power  +23.3 0      +8.2  0        0   6,572      ded1050
 release-2.0      gated macro clocks  release         +23.3 0      +8.2  0        0   6,572      0dcd6db
+rules-1          four rules mended   sign-off (PASS) +27.6 0      +7.4  0        0   6,648      4daeda9
+layout-2         two-build netlist   sign-off (PASS) +44.3 0      +10.4 0        0   6,705      961ec24
 ================ =================== =============== ===== ====== ===== ======== === ========== =======

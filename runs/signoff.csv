@@ -2,20 +2,20 @@ name,figure,value
 cdu,bench_arrivals_per_kcycle,1000
 cdu,bench_emissions_per_kcycle,1000
 cdu,bench_latency_cycles,14.51
-cdu,cell_area_um2,6648.1
+cdu,cell_area_um2,6704.54
 cdu,core_area_um2,20289.7
 cdu,die_area_um2,21592.8
-cdu,excepted_endpoints,13063
+cdu,excepted_endpoints,13064
 cdu,exceptions,21
-cdu,hold_slack_ns,0.005344
+cdu,hold_slack_ns,0.008055
 cdu,max_delays_ns,0.941176
 cdu,multicycles,-1
 cdu,period_ns,0.941176
-cdu,power_mw,73.462
-cdu,setup_slack_ns,0.009563
-cdu,synth_cells,39440
-cdu,timed_endpoints,17321
-cdu,wire_length_um,517145
+cdu,power_mw,73.6852
+cdu,setup_slack_ns,0.012143
+cdu,synth_cells,38179
+cdu,timed_endpoints,17324
+cdu,wire_length_um,581562
 cdu_eco,bench_arrivals_per_kcycle,1000
 cdu_eco,bench_emissions_per_kcycle,1000
 cdu_eco,bench_latency_cycles,14.51
