@@ -125,3 +125,8 @@ Check                            Result
 
 Sign-off's mutant 25 (bit 8 of the last core edge's events held at 1)
 survives its twelve runs, as on 4daeda9.
+
+A fresh clone of commit f587d23 (the records of this layout) rebuilt it
+with ``make signoff`` to a final DEF equal, line for line, to the recorded
+one, and passed in 49.5 minutes: SIGNOFF PASS, 29 checks, the record check
+comparing the figures of runs/signoff.csv, and all 13 own checks.
