@@ -251,15 +251,15 @@ the few cycles of its synchronizers. A forced refresh goes ahead of a steal
 4,200 cycles. A candidate whose destination gets no arrivals waits for the
 flagged rows ahead of it in its bank, each taken by its own next arrival or by
 a steal in a spare cycle, so its wait grows with them. With the least share of
-idles on each port and arrivals on every other row of its bank, it waited up
-to 2,584 cycles between services in the testbench's stream runs, and each
-service sends at most its ceiling. A stream
-to one destination loses nothing to a steal, since the waiting arrival absorbs
-its next cell, so a pending destination beside it is served within about 32
-cycles whatever the link's idles. At 16 banks, where each bank's rows split
-evenly between the TX ports, one-bank traffic over random rows reaches about
-0.97 emissions per cycle, because an arrival whose destination is in flight
-cannot fuse. No credit is lost.
+idles on each port and arrivals on every other row of its bank, it waits up to
+two periods of the spare reads between services, about 4,100 cycles, and each
+service sends at most its ceiling. A stream to one destination loses nothing
+to a steal, since the waiting arrival absorbs its next cell, so a pending
+destination beside it is served within about 32 cycles whatever the link's
+idles. At 16 banks, where each bank's rows split evenly between the TX ports,
+one-bank traffic over random rows reaches about 0.97 emissions per cycle,
+because an arrival whose destination is in flight cannot fuse. No credit is
+lost.
 
 Refresh. last_time is 23 bits and wraps every 2^23 core cycles (7.9 ms). The
 difference of two times is correct only while an entry is serviced more often
